@@ -155,7 +155,8 @@ Index beats that arrive while no draw is open (after reset, before the first
 configuration packet, or after a draw's last beat and before the next
 packet) are dropped. Their indices (all of a beat's capacity, or
 ``idx_count`` for a beat with ``idx_last``) are added to the dropped-index
-count of the next draw.
+count of the next draw. The capacity is that of the index size of the last
+configuration packet, and 16 indices after reset.
 
 A configuration packet that arrives while a draw is open first closes that
 draw, as a last beat with ``idx_count`` of 0 would, and then opens the new

@@ -232,11 +232,12 @@ its three corners is delivered by the draw's vertex stream. Any other
 triangle that is not degenerate is *kept untested*: it survives without the
 tests that need vertex positions, and it is counted in the record.
 
-The engine accepts a beat whose pair index is ``q`` only while ``q`` is at
-most ``floor(H / 2) + 8``, where ``H`` is the highest corner of the draw's
+The engine writes the vertices of a beat whose pair index is ``q`` into the
+cache only while ``q`` is at most ``floor(H / 2) + 8``, where ``H`` is the highest corner of the draw's
 triangles up to and including the oldest one not yet dispatched, and 0 when
 the draw has no triangle yet. A beat with no valid vertex, or whose vertices
-are ignored, is never held by this limit. Once the draw is closed and all of
+are ignored, is never held by this limit. The vertex port's input register can hold one
+beat beyond the limit, so a source sees the limit one beat late. Once the draw is closed and all of
 its triangles have been dispatched to the lanes, the rest of its stream is
 accepted without the limit. The
 look-ahead of 8 pairs and the look-back of 55 pairs add to 63, one pair less

@@ -1,7 +1,7 @@
 package pce_pkg;
 
   // triangle queue depth of a lane, the sizing parameter (4 to 16)
-  localparam int TRI_QUEUE_DEPTH = 8;
+  localparam int TRI_QUEUE_DEPTH = 12;
 
   // result FIFO depth of a lane at the spine, covers the result credit loop
   localparam int RESULT_FIFO_DEPTH = 12;

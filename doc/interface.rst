@@ -197,17 +197,19 @@ belongs to the n-th draw, and ends with its beat with bit 143 set. A stream
 has at least one beat. Its last beat may carry no valid vertex.
 
 Within a stream, pair indices of beats that carry a valid vertex must rise.
-A beat whose pair index is not above that of the last accepted beat with a
-valid vertex is accepted, and its vertices are ignored. The pair index of a
+A beat whose pair index is not above the highest pair index already
+delivered in the stream is accepted, and its vertices are ignored. The pair index of a
 beat with no valid vertex is ignored. Pairs may be skipped. A vertex is
 *delivered* when a beat of the draw's stream carries it, valid and not
 ignored.
 
-The engine accepts the beats of a draw's stream only as far as its triangles
+The engine uses the beats of a draw's stream only as far as its triangles
 need them (see `Residency`_), and holds the first beat of the next stream
 until the draw is closed and its last triangle has been dispatched to the
-lanes. A source
-must therefore keep sending a draw's vertices while it waits for
+lanes. ``vtx_ready`` comes from a register, so the port's input register
+takes a beat before these rules are applied to it. It can therefore hold one
+beat that the rules do not yet allow, and it takes no further beat until
+that one is allowed. A source must therefore keep sending a draw's vertices while it waits for
 ``vtx_ready``, and it may run ahead of the index stream by any amount.
 
 
@@ -236,8 +238,8 @@ The engine writes the vertices of a beat whose pair index is ``q`` into the
 cache only while ``q`` is at most ``floor(H / 2) + 8``, where ``H`` is the highest corner of the draw's
 triangles up to and including the oldest one not yet dispatched, and 0 when
 the draw has no triangle yet. A beat with no valid vertex, or whose vertices
-are ignored, is never held by this limit. The vertex port's input register can hold one
-beat beyond the limit, so a source sees the limit one beat late. Once the draw is closed and all of
+are ignored, is never held by this limit. As `Vertex beats`_ says, the port can take one
+beat beyond the limit into its input register. Once the draw is closed and all of
 its triangles have been dispatched to the lanes, the rest of its stream is
 accepted without the limit. The
 look-ahead of 8 pairs and the look-back of 55 pairs add to 63, one pair less

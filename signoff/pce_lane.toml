@@ -1,0 +1,24 @@
+include = "signoff/pce_lane.limits.toml"
+design = "designs/pce_lane.json"
+
+[files]
+synth = "build/pce_lane/1_synth.v"
+odb = "build/pce_lane/8_detail.odb"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_lane.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout"

@@ -1,0 +1,34 @@
+include = "signoff/pce_top.limits.toml"
+design = "designs/pce_top.json"
+patience = 4
+
+[files]
+synth = "build/pce_top/1_synth.v"
+odb = "build/pce_top/8_detail.odb"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "pce_lane"
+lef = "build/pce_lane/pce_lane.lef"
+lib = { slow = "build/pce_lane/pce_lane_slow.lib", fast = "build/pce_lane/pce_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout"

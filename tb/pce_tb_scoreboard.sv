@@ -1,0 +1,396 @@
+module pce_tb_scoreboard
+  import pce_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         idx_valid,
+  input  logic         idx_ready,
+  input  logic [255:0] idx_data,
+  input  logic         idx_cfg,
+  input  logic         idx_last,
+  input  logic [4:0]   idx_count,
+  input  logic         vtx_valid,
+  input  logic         vtx_ready,
+  input  logic [143:0] vtx_data,
+  input  logic         done_valid,
+  input  logic [31:0]  done_draw_id,
+  input  logic         done_error
+);
+
+  draw_model   draws[$];
+  stream_model streams[$];
+  done_event_t done_queue[$];
+  bit          draw_open;
+  bit          last_size32;
+  int          pending_dropped;
+  int          next_check;
+  int          scanned;
+  int          writes_at[longint unsigned][$];
+  longint      cycle;
+  bit          trace;
+
+  initial begin
+    trace = $test$plusargs("trace");
+    draw_open = 1'b0;
+    last_size32 = 1'b0;
+    pending_dropped = 0;
+    next_check = 0;
+    scanned = 0;
+    cycle = 0;
+  end
+
+  function automatic void flush();
+    draws.delete();
+    streams.delete();
+    done_queue.delete();
+    writes_at.delete();
+    draw_open = 1'b0;
+    last_size32 = 1'b0;
+    pending_dropped = 0;
+    next_check = 0;
+    scanned = 0;
+  endfunction
+
+  function automatic void close_draw(draw_model draw);
+    draw.closed = 1'b1;
+    draw.triangles = draw.indices.size() / 3;
+    draw.dropped += draw.indices.size() % 3;
+    draw_open = 1'b0;
+  endfunction
+
+  // index beats, split into draws
+  function automatic void take_index_beat(bit cfg, bit last, bit [4:0] count, bit [255:0] data);
+    int capacity;
+    int taken;
+    if (cfg) begin
+      draw_model draw;
+      if (draw_open) begin
+        close_draw(draws[draws.size() - 1]);
+      end
+      draw = new();
+      draw.cull = data[1:0];
+      draw.front_cw = data[2];
+      draw.size32 = data[3];
+      draw.draw_id = data[63:32];
+      draw.base = {16'd0, data[111:70], 6'd0};
+      draw.dropped = pending_dropped;
+      draw.highest = 0;
+      draw.grouped = 0;
+      draw.closed = 1'b0;
+      draw.resolved = 1'b0;
+      pending_dropped = 0;
+      draws.push_back(draw);
+      draw_open = 1'b1;
+      last_size32 = data[3];
+      return;
+    end
+
+    capacity = last_size32 ? 8 : 16;
+    taken = last && int'(count) < capacity ? int'(count) : capacity;
+    if (!draw_open) begin
+      pending_dropped += taken;
+      return;
+    end
+    for (int k = 0; k < taken; k++) begin
+      if (last_size32) begin
+        draws[draws.size() - 1].indices.push_back(longint'(data[32*k +: 32]));
+      end else begin
+        draws[draws.size() - 1].indices.push_back(longint'(data[16*k +: 16]));
+      end
+    end
+    begin
+      draw_model draw;
+      draw = draws[draws.size() - 1];
+      for (; draw.grouped + 3 <= draw.indices.size(); draw.grouped += 3) begin
+        for (int c = 0; c < 3; c++) begin
+          if (draw.indices[draw.grouped + c] > draw.highest) begin
+            draw.highest = draw.indices[draw.grouped + c];
+          end
+        end
+      end
+    end
+    if (last) begin
+      close_draw(draws[draws.size() - 1]);
+    end
+  endfunction
+
+  // the bound uses the highest corner of every triangle taken so far, which is at least the engine's own,
+  // and only the first overrun of a stream is reported
+  function automatic void check_look_ahead(int number, longint unsigned pair);
+    longint unsigned highest;
+    highest = 0;
+    if (number < draws.size()) begin
+      if (draws[number].closed) begin
+        return;
+      end
+      highest = draws[number].highest;
+    end
+    if (pair > highest / 2 + LOOK_AHEAD_PAIRS && !streams[number].overrun) begin
+      streams[number].overrun = 1'b1;
+      fail($sformatf("vertex pair %0d of stream %0d taken while the highest corner of its draw was %0d", pair,
+                     number, highest));
+    end
+  endfunction
+
+  // vertex beats, split into streams
+  function automatic void take_vertex_beat(bit [143:0] data);
+    stream_model stream;
+    longint unsigned pair;
+    if (streams.size() == 0 || streams[streams.size() - 1].closed) begin
+      stream = new();
+      stream.has_pair = 1'b0;
+      stream.closed = 1'b0;
+      stream.overrun = 1'b0;
+      streams.push_back(stream);
+
+      // next stream held until the draw is closed
+      if (streams.size() > 1 && (streams.size() - 1 > draws.size() || !draws[streams.size() - 2].closed)) begin
+        fail($sformatf("first beat of stream %0d taken before draw %0d was closed", streams.size() - 1,
+                       streams.size() - 2));
+      end
+    end
+    stream = streams[streams.size() - 1];
+    pair = longint'(data[140:110]);
+
+    // an ignored beat does not lower the pair that the next one must pass
+    if (data[141] || data[142]) begin
+      if (!stream.has_pair || pair > stream.last_pair) begin
+        check_look_ahead(streams.size() - 1, pair);
+        if (data[141]) begin
+          stream.vertices[2 * pair] = data[54:0];
+        end
+        if (data[142]) begin
+          stream.vertices[2 * pair + 1] = data[109:55];
+        end
+        stream.has_pair = 1'b1;
+        stream.last_pair = pair;
+      end
+    end
+    if (data[143]) begin
+      stream.closed = 1'b1;
+    end
+  endfunction
+
+  function automatic int take_write(longint unsigned addr);
+    for (; scanned < line_writes.size(); scanned++) begin
+      writes_at[line_writes[scanned].addr].push_back(scanned);
+    end
+    if (!writes_at.exists(addr) || writes_at[addr].size() == 0) begin
+      return -1;
+    end
+    line_writes[writes_at[addr][0]].consumed = 1'b1;
+    return writes_at[addr].pop_front();
+  endfunction
+
+  function automatic void check_draw(draw_model draw, done_event_t done);
+    int lines;
+    bit index_error;
+    longint last_response;
+    longint last_write;
+    longint first_write;
+    bit [511:0] record;
+    bit [511:0] mask;
+    int position;
+    string name;
+    name = $sformatf("draw %0h", draw.draw_id);
+    lines = (12 * draw.survivors + 63) / 64;
+    index_error = 1'b0;
+    last_response = -1;
+    last_write = -1;
+    first_write = -1;
+
+    if (done.draw_id != draw.draw_id) begin
+      fail($sformatf("%s: done_draw_id %0h", name, done.draw_id));
+    end
+
+    // index lines
+    for (int j = 0; j < lines; j++) begin
+      longint unsigned addr;
+      int found;
+      bit [511:0] expected;
+      bit [63:0] strobe;
+      addr = draw.base + 64 + 64 * longint'(j);
+      found = take_write(addr);
+      if (found < 0) begin
+        fail($sformatf("%s: index line %0d at %h not written", name, j, addr));
+        continue;
+      end
+      expected = '0;
+      strobe = '0;
+      for (int p = 0; p < 16; p++) begin
+        position = 16 * j + p;
+        if (position < draw.words.size()) begin
+          expected[32*p +: 32] = draw.words[position][31:0];
+          strobe[4*p +: 4] = 4'hf;
+        end
+      end
+      mask = '0;
+      for (int b = 0; b < 64; b++) begin
+        mask[8*b +: 8] = {8{strobe[b]}};
+      end
+      if (line_writes[found].strb != strobe) begin
+        fail($sformatf("%s: line %0d at %h strobe %h, expected %h", name, j, addr, line_writes[found].strb, strobe));
+      end
+      if ((line_writes[found].data & mask) != expected) begin
+        fail($sformatf("%s: line %0d at %h data %h, expected %h", name, j, addr, line_writes[found].data & mask, expected));
+      end
+      if (line_writes[found].cycle <= last_write) begin
+        fail($sformatf("%s: line %0d at %h written out of address order", name, j, addr));
+      end
+      if (first_write < 0) begin
+        first_write = line_writes[found].cycle;
+      end
+      last_write = line_writes[found].cycle;
+      if (!bursts[line_writes[found].burst].responded) begin
+        fail($sformatf("%s: line %0d has no response before done", name, j));
+      end else begin
+        index_error = index_error | bursts[line_writes[found].burst].error;
+        if (bursts[line_writes[found].burst].response_cycle > last_response) begin
+          last_response = bursts[line_writes[found].burst].response_cycle;
+        end
+      end
+    end
+
+    // argument record
+    record = '0;
+    record[0 +: 32] = 32'(3 * draw.survivors);
+    record[32 +: 32] = 32'd1;
+    record[64 +: 32] = 32'd16;
+    record[160 +: 32] = draw.draw_id;
+    record[192 +: 32] = 32'(draw.survivors);
+    record[224 +: 32] = 32'(draw.triangles);
+    record[256 +: 32] = 32'(draw.untested);
+    record[288 +: 32] = 32'(draw.dropped);
+    record[320 +: 32] = {31'd0, index_error};
+    begin
+      int found;
+      found = take_write(draw.base);
+      if (found < 0) begin
+        fail($sformatf("%s: record at %h not written", name, draw.base));
+      end else begin
+        burst_t burst;
+        burst = bursts[line_writes[found].burst];
+        if (line_writes[found].strb != '1) begin
+          fail($sformatf("%s: record strobe %h", name, line_writes[found].strb));
+        end
+        if (line_writes[found].data != record) begin
+          fail($sformatf("%s: record %h, expected %h", name, line_writes[found].data, record));
+        end
+        if (burst.beats != 1) begin
+          fail($sformatf("%s: record sent in a burst of %0d beats", name, burst.beats));
+        end
+        if (burst.first_cycle <= last_response || line_writes[found].first_cycle <= last_response) begin
+          fail($sformatf("%s: record offered before the last index line response", name));
+        end
+        if (!burst.responded) begin
+          fail($sformatf("%s: done before the record response", name));
+        end else begin
+          if (done.cycle <= burst.response_cycle) begin
+            fail($sformatf("%s: done_valid not after the record response", name));
+          end
+          if (done.error != (index_error | burst.error)) begin
+            fail($sformatf("%s: done_error %0b, expected %0b", name, done.error, index_error | burst.error));
+          end
+        end
+      end
+    end
+
+    if (measure_enable && draw.draw_id == measure_id) begin
+      measure_first_cycle = first_write;
+      measure_last_cycle = last_write;
+      measure_triangles = draw.triangles;
+    end
+    begin
+      draw_summary_t summary;
+      summary.draw_id = draw.draw_id;
+      summary.triangles = draw.triangles;
+      summary.survivors = draw.survivors;
+      summary.untested = draw.untested;
+      summary.dropped = draw.dropped;
+      summary.error = done.error;
+      summaries.push_back(summary);
+      if ($test$plusargs("verbose")) begin
+        $display("draw %0h: %0d triangles, %0d kept, %0d untested, %0d dropped, error %0b, %0d lines",
+                 draw.draw_id, draw.triangles, draw.survivors, draw.untested, draw.dropped, done.error, lines);
+      end
+    end
+    checked_draws++;
+    checked_lines += lines + 1;
+  endfunction
+
+  function automatic void check_ready_draws();
+    while (next_check < draws.size()) begin
+      if (!draws[next_check].closed || streams.size() <= next_check || !streams[next_check].closed) begin
+        break;
+      end
+      if (!draws[next_check].resolved) begin
+        resolve_draw(draws[next_check], streams[next_check]);
+      end
+      if (done_queue.size() == 0) begin
+        break;
+      end
+      check_draw(draws[next_check], done_queue.pop_front());
+      next_check++;
+    end
+    if (done_queue.size() > 0 && next_check >= draws.size()) begin
+      fail($sformatf("done_valid for draw %0h with no draw waiting", done_queue[0].draw_id));
+      void'(done_queue.pop_front());
+    end
+  endfunction
+
+  // end-of-run checks
+  function automatic void final_check();
+    for (; scanned < line_writes.size(); scanned++) begin
+      writes_at[line_writes[scanned].addr].push_back(scanned);
+    end
+    if (draw_open) begin
+      fail("a draw is still open at the end");
+    end
+    if (next_check != draws.size()) begin
+      fail($sformatf("%0d of %0d draws completed", next_check, draws.size()));
+    end
+    if (streams.size() != draws.size()) begin
+      fail($sformatf("%0d vertex streams for %0d draws", streams.size(), draws.size()));
+    end
+    foreach (line_writes[k]) begin
+      if (!line_writes[k].consumed) begin
+        fail($sformatf("unexpected or repeated write of line %h", line_writes[k].addr));
+      end
+    end
+    foreach (bursts[k]) begin
+      if (!bursts[k].responded) begin
+        fail($sformatf("burst at %h never completed", bursts[k].addr));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // vertex beats first, so that a beat is judged by the indices taken before it
+      if (vtx_valid && vtx_ready) begin
+        if (trace) begin
+          $display("%0d: vertex beat last %0b odd %0b even %0b pair %0d", cycle, vtx_data[143], vtx_data[142],
+                   vtx_data[141], vtx_data[140:110]);
+        end
+        take_vertex_beat(vtx_data);
+      end
+      if (idx_valid && idx_ready) begin
+        if (trace) begin
+          $display("%0d: index beat cfg %0b last %0b count %0d data %h", cycle, idx_cfg, idx_last, idx_count, idx_data[127:0]);
+        end
+        take_index_beat(idx_cfg, idx_last, idx_count, idx_data);
+      end
+      if (done_valid) begin
+        done_event_t done;
+        done.draw_id = done_draw_id;
+        done.error = done_error;
+        done.cycle = cycle;
+        done_queue.push_back(done);
+        done_log.push_back(done);
+      end
+      check_ready_draws();
+    end
+    cycle++;
+  end
+
+endmodule

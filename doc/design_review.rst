@@ -31,14 +31,14 @@ First review
      - Assembly buffer of 32 indices and a registered ``idx_ready`` that
        keeps three beats in four cycles.
      - Testbench run ``workload`` (``FIGURE triangles_per_cycle``), run
-       ``review`` with draws ending at every alignment of the last beat.
+       ``alignment`` with draws ending at every alignment of the last beat.
    * - R2
      - The next draw's triangles are checked against the previous draw's
        vertex window when both use the same indices.
      - high
      - One-bit draw tag on triangles, tokens and the window. A triangle
        waits while its tag differs from the window's.
-     - Run ``review``: back-to-back draws with equal indices and opposite
+     - Run ``boundary``: back-to-back draws with equal indices and opposite
        facing, the second stream delayed by 0 to 40 cycles.
    * - R3
      - A triangle of span 125 with an odd lowest corner can never become
@@ -47,8 +47,8 @@ First review
      - Replaced by the in-range rule of the interface specification: a
        triangle that cannot be tested is kept untested at once, and a
        waiting triangle always gets its vertices.
-     - Run ``review``: (1,2,126), (0,1,125), (1,2,127), (0,1,126) and spans
-       123 to 127 of both parities, under the watchdog.
+     - Run ``window``: (1,2,126), (0,1,125), (1,2,127), (0,1,126), spans 109
+       to 113 and 123 to 127 of both parities, under the watchdog.
    * - R4
      - Survivors wait in the open line, so the 17-cycle latency fails at
        ordinary cull rates.
@@ -69,16 +69,16 @@ First review
      - high
      - The vertex throttle limits accepted pairs to 8 beyond the highest
        corner seen up to the oldest waiting triangle.
-     - Run ``review``: 32 x 32 grid meshes in 16 and 32 bit at full vertex
-       rate, kept-untested count 0.
+     - Run ``window``: 32 x 32 grid at full vertex rate. Run ``model``:
+       cases ``grid16`` and ``grid32``. Kept-untested count 0 in each.
    * - R7
      - A draw with no triangle never releases the next draw and writes no
        record.
      - high
      - End-of-draw token issued when the last beat is taken. Leftover indices
        are dropped and counted.
-     - Run ``review``: draws of 0, 1, 2, 3 and 17 indices between normal
-       draws, each record checked.
+     - Run ``alignment`` and the model's ``short_draws`` case: draws of 0,
+       1, 2, 3 and 17 indices between normal draws, each record checked.
    * - R8
      - A reset of the engine alone corrupts memory through a half-sent
        burst.
@@ -112,8 +112,8 @@ First review
      - high
      - A configuration packet is held while the vertex stream of the draw
        before it has not started.
-     - Run ``review``: A, an empty B, then C with equal indices and opposite
-       facing, C's stream delayed.
+     - Run ``boundary``: A, an empty B, then C with equal indices and
+       opposite facing, C's stream delayed.
 
 Second review
 -------------
@@ -137,16 +137,16 @@ Second review
        is tested only within 55 pairs of the highest corner so far, so no
        accepted pair can reach a slot that is still to be read. The macro
        model fails on a read and a write of one word at one edge.
-     - Run ``review``: a gap that maps onto a slot being read. The macro
-       model's assertion in every run.
+     - Run ``window``: a pair after a gap that maps onto a slot being read.
+       The macro model's assertion in every run.
    * - S2
      - Whether a triangle is culled depends on the relative timing of the
        index and vertex ports, so no untimed model can predict the output.
      - high
      - Tested or kept untested is decided from index order and the vertex
        stream alone (the in-range rule).
-     - Run ``review``: one draw with and without a pause between two
-       triangles. Random port gaps in every run against an untimed
+     - Run ``window``: one draw with and without a pause of the index
+       source between two triangles. Random port gaps in every run against an untimed
        scoreboard, and the model's cases.
    * - S3
      - The fifth triangle of a 16-bit beat, with a bank conflict, takes 18
@@ -161,7 +161,7 @@ Second review
      - high
      - The pair index of a beat with no valid vertex is ignored. The beat
        only closes the stream.
-     - Run ``review``: an empty last beat with pair index 0 while a
+     - Run ``window``: an empty last beat with pair index 0 while a
        back-facing triangle waits.
 
 Found in design
@@ -184,7 +184,7 @@ Found in design
      - high
      - A corner is taken as not delivered as soon as the beat waiting at the
        vertex port, of the same draw, skips past it.
-     - Run ``review``: a stream with gaps under the watchdog.
+     - Run ``window``: wide triangles and skipped pairs under the watchdog.
    * - D2
      - A degenerate triangle would read the cache although its outcome
        needs no position, and its read can meet a write of the same word.
@@ -197,4 +197,21 @@ Found in design
        vertices still to be read.
      - high
      - Its vertices are ignored. Pair indices of a stream must rise.
-     - Run ``review``: a beat whose pair index goes backwards.
+     - Run ``window``: backward and repeated pair indices.
+   * - D4
+     - Draw D is open with no triangle yet, and the first beat of its stream
+       is above pair 8, so the throttle holds it. The packet of draw D+1
+       waits because D's stream has not started, and D is never closed.
+     - high
+     - A packet closes the open draw at once and holds only the opening of
+       the next draw. The closed draw's token then releases its stream.
+     - Run ``window`` and the directed front-end cases under the watchdog.
+   * - D5
+     - A triangle of draw D+1 waits for its draw's window, while the first
+       beat of that draw's stream skips past the triangle's corners and is
+       held by the throttle, so the window never starts.
+     - high
+     - The skip rule also applies to the first beat of the triangle's own
+       stream: its corners below that beat are not delivered.
+     - Run ``boundary`` and the model's ``vertex_stream`` case under the
+       watchdog.

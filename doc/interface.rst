@@ -162,9 +162,11 @@ A configuration packet that arrives while a draw is open first closes that
 draw, as a last beat with ``idx_count`` of 0 would, and then opens the new
 draw.
 
-The index side runs at most one draw ahead of the vertex side. A
-configuration packet is therefore held (``idx_ready`` low) while the vertex
-stream of the draw before it has not yet started.
+The index side runs at most one draw ahead of the vertex side. The opening
+of a draw is therefore held (``idx_ready`` low) while the vertex stream of
+the draw before it has not yet started. A packet that closes an open draw
+closes it at once, and only the opening waits, so that the closed draw's
+stream is released.
 
 
 Vertex beats

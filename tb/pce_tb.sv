@@ -1083,6 +1083,28 @@ module pce_tb;
       add_local_triangles(plan, 0, 10, 3 + k, 9, 0, 0);
       queue_mirrored(plan, content.range(0, 40), k % 2 == 1);
     end
+    wait_idle();
+
+    // look-ahead across an empty draw
+    set_gaps(0, 0);
+    for (int k = 0; k < 4; k++) begin
+      draw_plan later;
+      plan = new_plan(1'b0, 2'd1, 1'b0);
+      fill_vertices(plan, 1000, 60, 60000, 0, 0);
+      add_local_triangles(plan, 1000, 60, 30, 4, 0, 0);
+      queue_draw(plan);
+      if (k > 0) begin
+        draw_plan empty;
+        empty = new_plan(1'b0, 2'd0, 1'b0);
+        if (k == 3) empty.tail = TAIL_NEXT_CONFIG;
+        queue_draw(empty);
+      end
+      later = new_plan(1'b0, 2'd1, 1'b0);
+      fill_vertices(later, 960, 100, 60000, 0, 0);
+      add_local_triangles(later, 960, 100, 40, 4, 0, 0);
+      later.config_delay = k < 2 ? 60 : 0;
+      queue_draw(later);
+    end
   endtask
 
   // AXI stalls, errors, 4 KB pages

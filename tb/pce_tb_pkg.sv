@@ -77,8 +77,8 @@ package pce_tb_pkg;
 
   class stream_model;
     bit [54:0]       vertices[longint unsigned];
-    bit              has_pair;
-    longint unsigned last_pair;
+    bit              delivered;
+    longint unsigned highest_pair;
     bit              closed;
     bit              overrun;
   endclass

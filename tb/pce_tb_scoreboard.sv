@@ -17,20 +17,34 @@ module pce_tb_scoreboard
   input  logic         done_error
 );
 
-  draw_model   draws[$];
-  stream_model streams[$];
-  done_event_t done_queue[$];
-  bit          draw_open;
-  bit          last_size32;
-  int          pending_dropped;
-  int          next_check;
-  int          scanned;
-  int          writes_at[longint unsigned][$];
-  longint      cycle;
-  bit          trace;
+  typedef struct {
+    int              stream;
+    bit              first;
+    bit              limited;
+    longint unsigned pair;
+    longint          cycle;
+  } vertex_hold_t;
+
+  draw_model    draws[$];
+  stream_model  streams[$];
+  done_event_t  done_queue[$];
+  idx_beat_t    index_late;
+  bit           index_late_valid;
+  vertex_hold_t hold;
+  bit           holding;
+  bit           draw_open;
+  bit           last_size32;
+  int           pending_dropped;
+  int           next_check;
+  int           scanned;
+  int           writes_at[longint unsigned][$];
+  longint       cycle;
+  bit           trace;
 
   initial begin
     trace = $test$plusargs("trace");
+    index_late_valid = 1'b0;
+    holding = 1'b0;
     draw_open = 1'b0;
     last_size32 = 1'b0;
     pending_dropped = 0;
@@ -44,6 +58,8 @@ module pce_tb_scoreboard
     streams.delete();
     done_queue.delete();
     writes_at.delete();
+    index_late_valid = 1'b0;
+    holding = 1'b0;
     draw_open = 1'b0;
     last_size32 = 1'b0;
     pending_dropped = 0;
@@ -114,60 +130,84 @@ module pce_tb_scoreboard
     end
   endfunction
 
-  // the bound uses the highest corner of every triangle taken so far, which is at least the engine's own,
-  // and only the first overrun of a stream is reported
-  function automatic void check_look_ahead(int number, longint unsigned pair);
-    longint unsigned highest;
-    highest = 0;
-    if (number < draws.size()) begin
-      if (draws[number].closed) begin
-        return;
-      end
-      highest = draws[number].highest;
+  // vertex port rules
+  // the bench knows triangles only as the index port takes them, so its highest corner is never below the
+  // engine's. Dispatch is not visible at the ports, so a draw counts as finished once its last index beat,
+  // or the packet that closes it, has been taken.
+  function automatic bit draw_closed(int number);
+    return number >= 0 && number < draws.size() && draws[number].closed;
+  endfunction
+
+  function automatic longint unsigned draw_highest(int number);
+    return number < draws.size() ? draws[number].highest : 0;
+  endfunction
+
+  function automatic bit beat_allowed(vertex_hold_t beat);
+    if (beat.first && !draw_closed(beat.stream - 1)) begin
+      return 1'b0;
     end
-    if (pair > highest / 2 + LOOK_AHEAD_PAIRS && !streams[number].overrun) begin
-      streams[number].overrun = 1'b1;
-      fail($sformatf("vertex pair %0d of stream %0d taken while the highest corner of its draw was %0d", pair,
-                     number, highest));
+    if (!beat.limited || draw_closed(beat.stream)) begin
+      return 1'b1;
     end
+    return beat.pair <= draw_highest(beat.stream) / 2 + LOOK_AHEAD_PAIRS;
+  endfunction
+
+  function automatic string hold_reason(vertex_hold_t beat);
+    if (beat.first && !draw_closed(beat.stream - 1)) begin
+      return $sformatf("first beat of stream %0d, draw %0d still open", beat.stream, beat.stream - 1);
+    end
+    return $sformatf("pair %0d of stream %0d, highest corner %0d", beat.pair, beat.stream,
+                     draw_highest(beat.stream));
   endfunction
 
   // vertex beats, split into streams
   function automatic void take_vertex_beat(bit [143:0] data);
     stream_model stream;
+    vertex_hold_t beat;
     longint unsigned pair;
+
+    // the port holds at most one beat that the rules do not allow yet
+    if (holding && !streams[hold.stream].overrun) begin
+      streams[hold.stream].overrun = 1'b1;
+      fail($sformatf("vertex beat taken at cycle %0d while the beat taken at cycle %0d was not yet allowed (%s)",
+                     cycle, hold.cycle, hold_reason(hold)));
+    end
+
+    beat.first = 1'b0;
     if (streams.size() == 0 || streams[streams.size() - 1].closed) begin
       stream = new();
-      stream.has_pair = 1'b0;
+      stream.delivered = 1'b0;
       stream.closed = 1'b0;
       stream.overrun = 1'b0;
       streams.push_back(stream);
-
-      // next stream held until the draw is closed
-      if (streams.size() > 1 && (streams.size() - 1 > draws.size() || !draws[streams.size() - 2].closed)) begin
-        fail($sformatf("first beat of stream %0d taken before draw %0d was closed", streams.size() - 1,
-                       streams.size() - 2));
-      end
+      beat.first = streams.size() > 1;
     end
     stream = streams[streams.size() - 1];
     pair = longint'(data[140:110]);
+    beat.stream = streams.size() - 1;
+    beat.pair = pair;
+    beat.cycle = cycle;
 
-    // an ignored beat does not lower the pair that the next one must pass
-    if (data[141] || data[142]) begin
-      if (!stream.has_pair || pair > stream.last_pair) begin
-        check_look_ahead(streams.size() - 1, pair);
-        if (data[141]) begin
-          stream.vertices[2 * pair] = data[54:0];
-        end
-        if (data[142]) begin
-          stream.vertices[2 * pair + 1] = data[109:55];
-        end
-        stream.has_pair = 1'b1;
-        stream.last_pair = pair;
+    // a beat at or below the highest delivered pair is ignored
+    beat.limited = (data[141] || data[142]) && (!stream.delivered || pair > stream.highest_pair);
+    if (beat.limited) begin
+      if (data[141]) begin
+        stream.vertices[2 * pair] = data[54:0];
       end
+      if (data[142]) begin
+        stream.vertices[2 * pair + 1] = data[109:55];
+      end
+      stream.delivered = 1'b1;
+      stream.highest_pair = pair;
     end
     if (data[143]) begin
       stream.closed = 1'b1;
+    end
+
+    hold = beat;
+    holding = !beat_allowed(beat);
+    if (trace && holding) begin
+      $display("%0d: vertex beat held (%s)", cycle, hold_reason(beat));
     end
   endfunction
 
@@ -364,9 +404,14 @@ module pce_tb_scoreboard
     end
   endfunction
 
+  // vtx_ready is a register and every input is registered before use, so a vertex beat taken at one edge
+  // can only depend on index beats taken two or more edges before. index beats therefore reach the model
+  // one edge late, and a held beat is judged again in every cycle.
   always @(posedge clk) begin
     if (rst_n) begin
-      // vertex beats first, so that a beat is judged by the indices taken before it
+      if (holding && beat_allowed(hold)) begin
+        holding = 1'b0;
+      end
       if (vtx_valid && vtx_ready) begin
         if (trace) begin
           $display("%0d: vertex beat last %0b odd %0b even %0b pair %0d", cycle, vtx_data[143], vtx_data[142],
@@ -374,12 +419,21 @@ module pce_tb_scoreboard
         end
         take_vertex_beat(vtx_data);
       end
-      if (idx_valid && idx_ready) begin
+
+      if (index_late_valid) begin
+        take_index_beat(index_late.cfg, index_late.last, index_late.count, index_late.data);
+      end
+      index_late_valid = idx_valid && idx_ready;
+      if (index_late_valid) begin
         if (trace) begin
           $display("%0d: index beat cfg %0b last %0b count %0d data %h", cycle, idx_cfg, idx_last, idx_count, idx_data[127:0]);
         end
-        take_index_beat(idx_cfg, idx_last, idx_count, idx_data);
+        index_late.cfg = idx_cfg;
+        index_late.last = idx_last;
+        index_late.count = idx_count;
+        index_late.data = idx_data;
       end
+
       if (done_valid) begin
         done_event_t done;
         done.draw_id = done_draw_id;

@@ -3,7 +3,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/bench/latency
+out=${1:-build/latency}
 mkdir -p "$out"
 
 rtl="rtl/pce_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/pce_pkg.sv$')"

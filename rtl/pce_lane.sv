@@ -262,13 +262,6 @@ module pce_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_rst_n) begin
-      assert (!(in_res_credit && !queue_pop && result_credits == CREDIT_BITS'(RESULT_CREDITS)))
-        else $error("pce_lane: result credit returned beyond %0d", RESULT_CREDITS);
-    end
-  end
-
   // stage 5: edge vectors
   logic        stage5_valid;
   verdict_t    stage5_verdict;

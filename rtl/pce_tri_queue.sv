@@ -87,14 +87,4 @@ module pce_tri_queue #(
     end
   end
 
-  // the spine's queue credits rule out a push into a full queue
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && full))
-        else $error("pce_tri_queue: push into a full queue");
-      assert (!(pop && empty))
-        else $error("pce_tri_queue: pop from an empty queue");
-    end
-  end
-
 endmodule

@@ -9,6 +9,11 @@ odb = "build/pce_lane/8_detail.odb"
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# the lane is tested where it stands, in the top's testbench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pce_lane.sdc"]

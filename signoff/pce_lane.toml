@@ -22,6 +22,24 @@ sdc = ["constraints/pce_lane.sdc"]
 name = "shift"
 sdc = ["constraints/pce_lane.sdc"]
 
+# per-partition port budgets, derived in constraints/pce_lane.sdc from the
+# top's register-to-register paths across the channel
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

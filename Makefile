@@ -1,0 +1,158 @@
+DESIGN ?= pce_lane
+NUM_CORES ?= 6
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+LANE := build/pce_lane
+
+export DESIGN NUM_CORES RTL_FILES
+export RESULTS := $(BUILD)
+
+MEASURE = /usr/bin/time -f '%e s elapsed, %M kB peak' -a -o $(LOGS)/$(basename $(notdir $@)).time
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+YOSYS = env TMPDIR=/tmp yosys
+
+# stage script of the level, or the common one
+script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/$(1).tcl)
+
+COMMON := flow/platform.tcl flow/load.tcl flow/$(DESIGN)/settings.tcl constraints/$(DESIGN).sdc
+ifeq ($(DESIGN),pce_top)
+COMMON += $(LANE)/pce_lane.lef $(LANE)/pce_lane_slow.lib $(LANE)/pce_lane_fast.lib
+endif
+
+# a stage is redone when the content of its inputs changes. Each stage waits
+# on a stamp that holds a hash of those inputs and of the settings on the
+# command line, and the stamp is only rewritten when the hash changes, so
+# fresh file dates alone start nothing.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ echo "$(DESIGN) $(NUM_CORES) $(RTL_FILES)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a stage, log in build/LEVEL/logs
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(LOGS)/$(basename $(notdir $@)).time
+	@echo "$(DESIGN): $(basename $(notdir $@))"
+	@$(MEASURE) $(1) > $(LOGS)/$(basename $(notdir $@)).log 2>&1 \
+		|| { tail -20 $(LOGS)/$(basename $(notdir $@)).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan global_place place report views check clean FORCE
+all: report
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/6_pdn.odb
+global_place: $(BUILD)/7_place.odb
+place: $(BUILD)/8_detail.odb
+report: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt $(BUILD)/$(DESIGN).png
+views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typical.lib $(BUILD)/$(DESIGN)_fast.lib
+
+# 1 synthesis
+$(STAMPS)/1_synth.hash: $(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/$(DESIGN)/settings.tcl FORCE
+	$(stamp)
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.hash
+	$(call run,$(YOSYS) -c flow/synth.tcl)
+
+# 2 floorplan and scan flops
+$(STAMPS)/2_floorplan.hash: $(BUILD)/1_synth.v $(call script,floorplan) flow/scan_swap.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.hash
+	$(call run,$(OPENROAD) $(call script,floorplan))
+
+# 3 macros
+$(STAMPS)/3_macros.hash: $(BUILD)/2_floorplan.odb $(call script,macros) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/3_macros.odb: $(STAMPS)/3_macros.hash
+	$(call run,$(OPENROAD) $(call script,macros))
+
+# 4 pins
+$(STAMPS)/4_pins.hash: $(BUILD)/3_macros.odb $(call script,pins) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/4_pins.odb: $(STAMPS)/4_pins.hash
+	$(call run,$(OPENROAD) $(call script,pins))
+
+# 5 taps
+$(STAMPS)/5_taps.hash: $(BUILD)/4_pins.odb $(call script,taps) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/5_taps.odb: $(STAMPS)/5_taps.hash
+	$(call run,$(OPENROAD) $(call script,taps))
+
+# 6 power grid
+$(STAMPS)/6_pdn.hash: $(BUILD)/5_taps.odb $(call script,pdn) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/6_pdn.odb: $(STAMPS)/6_pdn.hash
+	$(call run,$(OPENROAD) $(call script,pdn))
+
+# 7 global placement and repair
+$(STAMPS)/7_place.hash: $(BUILD)/6_pdn.odb $(call script,global_place) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/7_place.odb: $(STAMPS)/7_place.hash
+	$(call run,$(OPENROAD) $(call script,global_place))
+
+# 8 detailed placement
+$(STAMPS)/8_detail.hash: $(BUILD)/7_place.odb $(call script,detail_place) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/8_detail.odb: $(STAMPS)/8_detail.hash
+	$(call run,$(OPENROAD) $(call script,detail_place))
+
+# 9 reports, one session a mode
+$(STAMPS)/9_report.hash: $(BUILD)/8_detail.odb $(call script,report) $(COMMON) FORCE
+	$(stamp)
+$(REPORTS)/timing_%.txt: $(STAMPS)/9_report.hash
+	$(call run,env MODE=$* $(OPENROAD) $(call script,report))
+
+# picture of the placed layout
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+ifeq ($(DESIGN),pce_top)
+IMAGE_LEFS += $(KIT_LEF)/fakeram7_64x256.lef $(abspath $(LANE)/pce_lane.lef)
+else
+IMAGE_LEFS += $(KIT_LEF)/fakeregfile_64x64.lef
+endif
+$(STAMPS)/image.hash: $(REPORTS)/timing_func.txt flow/image.py FORCE
+	$(stamp)
+$(BUILD)/$(DESIGN).png: $(STAMPS)/image.hash
+	$(call run,klayout -zz -rd source=$(BUILD)/8_detail.def -rd image=$@ -rd lefs="$(IMAGE_LEFS)" -r flow/image.py)
+
+# timing and abstract views of the placed level, one session a corner
+$(STAMPS)/views.hash: $(BUILD)/8_detail.odb $(call script,views) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/$(DESIGN)_%.lib: $(STAMPS)/views.hash
+	$(call run,env VIEW=$* $(OPENROAD) $(call script,views))
+$(BUILD)/$(DESIGN).lef: $(STAMPS)/views.hash
+	$(call run,env VIEW=lef $(OPENROAD) $(call script,views))
+
+# the top is placed on the lane's views
+ifeq ($(DESIGN),pce_top)
+$(LANE)/pce_lane.lef $(LANE)/pce_lane_slow.lib $(LANE)/pce_lane_fast.lib &: FORCE
+	$(MAKE) --no-print-directory DESIGN=pce_lane views
+endif
+
+# floorplan targets of the placed lane
+check: $(LANE)/8_detail.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the landing checks: model, testbench with mutants, latency, the lane placed
+# and held to its floorplan, and both levels' constraints before routing
+SIGNOFF = signoff run -j $(NUM_CORES)
+ci:
+	python3 -m unittest discover -s tests/model
+	$(SIGNOFF) signoff/pce_lane.toml --only lock,design,bench,mutants --out build/ci/lane_function
+	$(SIGNOFF) signoff/pce_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	tests/latency/run.sh build/ci/latency
+	$(MAKE) DESIGN=pce_lane place views check
+	$(SIGNOFF) signoff/pce_lane.toml --early build/pce_lane/8_detail.odb --out build/ci/lane_early
+	$(MAKE) DESIGN=pce_top synth
+	$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v --out build/ci/top_early
+
+clean:
+	rm -rf $(BUILD)

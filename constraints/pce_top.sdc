@@ -1,0 +1,77 @@
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "pce_top.sdc: unknown mode $mode"
+}
+
+# every object that a constraint names must exist, so that a renamed port
+# or cell stops the flow instead of leaving a path untimed.
+proc matching {kind pattern} {
+    set objects [get_$kind -quiet $pattern]
+    if {![llength $objects]} {
+        error "pce_top.sdc: no $kind matches $pattern"
+    }
+    return $objects
+}
+
+# clk
+set period [dict get {func 943 shift 10000} $mode]
+create_clock -name clk -period $period [matching ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the staging RAMs have only a typical view, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [matching lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [matching lib_cells */fakeram7_64x256]
+
+# scan enable
+# scan_en is static within a mode, low for capture and high for shift.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [matching ports scan_en]
+
+# port load and drive
+set_load 10 [all_outputs]
+if {![info exists ::timing_model_views] || !$::timing_model_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+set other [expr {0.4 * $period}]
+
+proc port_budget {patterns budget} {
+    set outside [at_mean_arrival clk]
+    set inputs [get_ports -quiet -filter "direction == input" $patterns]
+    set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    foreach pattern $patterns {
+        matching ports $pattern
+    }
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $budget $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $budget $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+
+# index stream
+port_budget idx_* [dict get [list func 510 shift $other] $mode]
+
+# vertex port
+port_budget vtx_* [dict get [list func 380 shift $other] $mode]
+
+# AXI write master
+port_budget axi_* [dict get [list func 470 shift $other] $mode]
+
+# reset, scan and completion
+port_budget {rst_n scan_* done_*} $other

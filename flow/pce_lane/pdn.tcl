@@ -1,0 +1,91 @@
+source flow/load.tcl
+source flow/pce_lane/m6_plan.tcl
+open_stage 5_taps.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# reserved M6 bands
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach band [m6_bands $die_height] {
+    lassign $band low high
+    odb::dbObstruction_create $block $m6 [$die xMin] [expr {round($low * $dbu)}] [$die xMax] [expr {round($high * $dbu)}]
+}
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# the M6 straps are the supply pins of the lane. The top reaches them with
+# vertical M7 straps.
+set straps [m6_straps $core_bottom $core_top]
+set first [lindex $straps 0]
+set m6_offset [expr {([lindex $first 1] + [lindex $first 2]) / 2 - $core_bottom}]
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_band_pitch -offset $m6_offset -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# register files
+# their supply pins are M4 bars across the full width, which the core M5
+# straps cross.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# straps against the plan
+set found {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq $m6 && ![$box isVia]} {
+                lappend found [list $net [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+foreach strap $straps {
+    lassign $strap net low high
+    set match 0
+    foreach shape $found {
+        if {[lindex $shape 0] eq $net && abs([lindex $shape 1] - $low) < 0.002 && abs([lindex $shape 2] - $high) < 0.002} {
+            set match 1
+        }
+    }
+    if {!$match} {
+        error "pdn: no $net strap on M6 at [format %.3f $low]"
+    }
+}
+foreach shape $found {
+    foreach band [m6_bands $die_height] {
+        if {[lindex $shape 2] > [lindex $band 0] && [lindex $shape 1] < [lindex $band 1]} {
+            error "pdn: $shape lies in the reserved band $band"
+        }
+    }
+}
+utl::report "pdn: [llength $found] M6 straps, all outside the reserved bands"
+
+# every instance on the grid
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "pdn: $net is not connected throughout"
+    }
+}
+
+save_stage 6_pdn.odb

@@ -1,0 +1,40 @@
+set design pce_top
+
+# synthesis
+set clock_period 943
+set blackboxes {pce_lane}
+set macro_masters {fakeram7_64x256}
+set blocks {pce_lane}
+
+# floorplan
+# the die is built around two stacks of two lanes, with the spine between
+# them and the staging strip across the north
+set spine_width 75.0
+set lane_channel 10.0
+set core_margin 2.16
+
+# macros
+set macro_halo 2.0
+set staging_gap 4.0
+
+# pins
+set pin_pitch {M5 0.096 M7 0.128}
+set pin_depth 0.5
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# placement
+set place_density 0.55
+
+# repair works on the worst tenth of the failing endpoints only, which
+# bounds its run time while the spine still misses the clock.
+set repair_tns 10

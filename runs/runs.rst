@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow, named by the commit it was made from. WNS,
+TNS and hold are at the slow corner (SS, 0.63 V, 100 C) in mode ``func``,
+with placement parasitics and ideal clocks, from ``build/LEVEL/reports``.
+Hold at FF is given separately. No run has reached clock tree synthesis or
+routing yet, so overflow and DRC count are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Overflow
+     - DRC
+     - Placed area (um2)
+     - Die (um)
+     - Record
+   * - ``pce_lane``
+     - e72a2eb
+     - detailed placement
+     - +65.1
+     - 0
+     - +28.2 / -8.9
+     - not routed
+     - not routed
+     - 4,864 (cells, taps, six register files)
+     - 76.95 x 114.84
+     - `First placement of both levels <first_placement.rst>`_
+   * - ``pce_top``
+     - e72a2eb
+     - detailed placement
+     - -9.4
+     - -16.8
+     - +23.5 / -14.5
+     - not routed
+     - not routed
+     - 51,448 (cells, taps, four RAMs, four lanes)
+     - 233.23 x 356.13
+     - `First placement of both levels <first_placement.rst>`_
+   * - ``pce_lane``
+     - af0d234
+     - synthesis only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 3,934 to 4,348 synthesised (depth 8 to 12)
+     - none
+     - `Lane queue depth <queue_depth.rst>`_

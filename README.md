@@ -1,0 +1,90 @@
+# Pignut-PCE
+
+Pignut-PCE is the primitive culling and index compaction engine of a console
+GPU front end. It reads the index list of an indexed draw, culls back-facing,
+zero-area, degenerate and off-frustum triangles in four cull lanes, and writes
+the survivors' indices, compacted and in API order, with an indirect-draw
+argument record, through a 512-bit AXI4 write master. It is built in ASAP7 for
+1.06 GHz as two levels: the top `pce_top`, a spine of logic with four
+placements of the hardened lane `pce_lane`.
+
+<img src="runs/pce_top_small.png" alt="pce_top placed" width="240">
+
+The design is **not signed off**. Both levels are placed; clock trees, routing,
+GDS and the whole sign-off runs are still to come.
+
+## Targets
+
+Measured figures come from the runs named in the last column (see
+[runs/runs.rst](runs/runs.rst)). Timing is at SS with placement parasitics and
+ideal clocks.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane WNS +65.1 ps, top WNS -9.4 ps after placement | first placement, e72a2eb |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +28.2 / -8.9 ps, top +23.5 / -14.5 ps (SS / FF), before hold repair | first placement, e72a2eb |
+| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload` |
+| Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh` |
+| Lane size | about 21,000 cells | 20,693 synthesised, 22,002 placed (queue depth 12) | queue depth, first placement |
+| Top size | about 14,000 cells (size check allows 42,000) | 62,731 synthesised: **over** | first placement |
+| Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um, core 0.520 | first placement |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | not built yet | none |
+| SLVT share | at most 35% of cells | lane 0%, top 1.2% (placement) | first placement |
+| Hold buffers | under 10% of cell area | not inserted yet | none |
+| Static IR drop | 0.5% lane, 2.5% top | not measured | none |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early checks only | CI |
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; `pce_pkg.sv` holds the sizing parameters |
+| `macros/` | behavioural models of `fakeregfile_64x64` and `fakeram7_64x256` with their LEF pin names |
+| `tb/` | self-checking testbench of `pce_top`, written from the interface specification |
+| `tests/cases/` | the reference model's cases, written by `gen_cases.py` |
+| `tests/latency/` | the latency check, a directed simulation that watches the staging writes |
+| `model/` | reference model (Python) |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `scripts/` | the floorplan check |
+| `signoff/` | sign-off configurations, the specification's locked limits, pending items |
+| `doc/` | interface specification, implementation plan, design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and
+Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, KLayout, Python 3
+and GNU make, with OpenROAD-flow-scripts' asap7 platform in `$FLOW_HOME`. The
+flow uses the platform's files where they lie.
+
+## Use
+
+    make DESIGN=pce_lane report     # lane: synthesis to placement and timing
+    make DESIGN=pce_top report      # top, on the lane's views
+    make check                      # hold the placed lane to its floorplan
+    tests/latency/run.sh            # latency check
+
+Each stage writes `build/LEVEL/N_stage.odb` and is redone only when its
+inputs' content changes. `NUM_CORES` (default 6) sets the threads.
+
+## Test
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
+on both levels, the latency check, the lane through detailed placement with
+the floorplan check, and `signoff run --early` on the placed lane and on the
+top's synthesised netlist.
+
+## Open items
+
+- The top's own logic is 62,731 cells against a plan of 14,000, over the 42,000
+  that the size check allows (`signoff/pending`).
+- No clock tree, hold repair, routing, GDS, hand-off views of the routed lane,
+  scan stitching, flat timing or whole sign-off run yet.
+- Coverage, gate-level simulation and the project's own scripts for the clock
+  tree, SLVT share, hold buffers and four-state reset simulation are not run
+  yet.

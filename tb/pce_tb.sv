@@ -187,6 +187,26 @@ module pce_tb;
     end
   end
 
+  // longest backpressure on the index port
+  longint index_stall;
+  longint longest_index_stall;
+
+  initial begin
+    index_stall = 0;
+    longest_index_stall = 0;
+  end
+
+  always @(posedge clk) begin
+    if (idx_valid && !idx_ready) begin
+      index_stall <= index_stall + 1;
+      if (index_stall + 1 > longest_index_stall) begin
+        longest_index_stall <= index_stall + 1;
+      end
+    end else begin
+      index_stall <= 0;
+    end
+  end
+
   // outputs during reset
   bit reset_window;
   bit reset_low_before;
@@ -643,25 +663,23 @@ module pce_tb;
     end
   endfunction
 
+  function automatic void expect_survivors(bit [31:0] draw_id, int survivors);
+    draw_summary_t summary;
+    summary = summary_of(draw_id);
+    if (summary.survivors != survivors) begin
+      fail($sformatf("draw %0h: %0d triangles kept, expected %0d", draw_id, summary.survivors, survivors));
+    end
+  endfunction
+
   function automatic void set_gaps(int idx_percent, int vtx_percent);
     u_idx_source.setup(idx_percent, content.next());
     u_vtx_source.setup(vtx_percent, content.next());
   endfunction
 
-  // sustained 16-bit draw
-  task automatic run_workload();
-    draw_plan plan;
-    int triangles;
+  // four triangles on every three neighbouring vertices, none of zero area
+  function automatic void add_strip(draw_plan plan, int triangles);
     int vertices;
-    draw_summary_t summary;
-    longint cycles;
-    triangles = 4096;
     vertices = triangles / 4 + 3;
-    cycle_limit = 20000;
-    apply_reset(10);
-    set_gaps(0, 0);
-
-    plan = new_plan(1'b0, 2'd0, 1'b0);
     for (int v = 0; v < vertices; v++) begin
       plan.positions[v] = make_vertex(v * 300 + content.range(-100, 100), content.range(-20000, 20000), 6'd0, 1'b0);
     end
@@ -680,6 +698,21 @@ module pce_tb;
         default: plan.add_triangle(first, first + 2, first + 1);
       endcase
     end
+  endfunction
+
+  // sustained 16-bit draw
+  task automatic run_workload();
+    draw_plan plan;
+    int triangles;
+    draw_summary_t summary;
+    longint cycles;
+    triangles = 4096;
+    cycle_limit = 20000;
+    apply_reset(10);
+    set_gaps(0, 0);
+
+    plan = new_plan(1'b0, 2'd0, 1'b0);
+    add_strip(plan, triangles);
     measure_id = plan.draw_id;
     measure_enable = 1'b1;
     queue_draw(plan);
@@ -744,7 +777,60 @@ module pce_tb;
       queue_draw(plan);
     end
     queue_closing_draw();
+    wait_idle();
+
+    queue_one_bit_draw(1'b1, 64'h7fff_f000);
+    queue_one_bit_draw(1'b0, 64'd0);
   endtask
+
+  // Corners that differ in one bit are not degenerate. Below bit 7 the triangle is built in range over
+  // delivered vertices, since only a tested triangle shows the difference, and above it the triangle is
+  // out of range. Each case is repeated on as many consecutive triangles as one cycle of beat alignments
+  // holds, so that it meets every triangle position of a beat.
+  function automatic void queue_one_bit_draw(bit size32, longint unsigned base);
+    draw_plan plan;
+    int bits;
+    int repeats;
+    longint unsigned next;
+    bits = size32 ? 32 : 16;
+    repeats = size32 ? 8 : 16;
+    plan = new_plan(size32, 2'd1, 1'b0);
+    next = base;
+    for (int bit_number = 0; bit_number < bits; bit_number++) begin
+      for (int pair = 0; pair < 3; pair++) begin
+        for (int set = 0; set < 2; set++) begin
+          for (int k = 0; k < repeats; k++) begin
+            longint unsigned clear;
+            longint unsigned other;
+            longint unsigned first;
+            longint unsigned second;
+            if (bit_number < 7) begin
+              clear = next;
+              while (clear[0] || clear[bit_number]) clear++;
+              other = clear + (64'd1 << bit_number) + 1;
+              next = other + 1;
+            end else begin
+              bit [31:0] value;
+              value = content.next();
+              if (!size32) value[31:16] = '0;
+              value[bit_number] = 1'b0;
+              clear = longint'(value);
+              other = longint'(value ^ (32'd1 << ((bit_number + 5) % bits)) ^ (32'd1 << ((bit_number + 11) % bits)));
+            end
+            first = set ? clear | (64'd1 << bit_number) : clear;
+            second = first ^ (64'd1 << bit_number);
+            case (pair)
+              0: plan.add_triangle(first, second, other);
+              1: plan.add_triangle(other, first, second);
+              default: plan.add_triangle(first, other, second);
+            endcase
+          end
+        end
+      end
+    end
+    fill_vertices(plan, base, int'(next - base), 60000, 0, 0);
+    queue_draw(plan);
+  endfunction
 
   // cull cases
   function automatic longint unsigned add_vertex(draw_plan plan, ref longint unsigned next, input bit [54:0] vertex);
@@ -1029,7 +1115,65 @@ module pce_tb;
       plan.backward_percent = 6;
       queue_draw(plan);
     end
+    wait_idle();
+
+    queue_undelivered_draws();
   endtask
+
+  function automatic bit [54:0] clipped_vertex();
+    return make_vertex(content.range(-60000, 60000), content.range(-60000, 60000), 6'b000100 | 6'(content.below(64)),
+                       1'b0);
+  endfunction
+
+  // Every vertex here is off-frustum in the same plane, and the first draw leaves such a vertex in every
+  // cache slot. A triangle with one undelivered corner would then be culled if it were tested, but it
+  // must be kept untested. The undelivered corner walks over all 128 slots in each corner position.
+  function automatic void queue_undelivered_draws();
+    draw_plan plan;
+    int vertices;
+    vertices = 264;
+
+    plan = new_plan(1'b0, 2'd1, 1'b0);
+    for (int v = 0; v < vertices; v++) begin
+      plan.positions[v] = clipped_vertex();
+    end
+    for (int v = 0; v + 2 < vertices; v++) begin
+      plan.add_triangle(v, v + 1, v + 2);
+    end
+    queue_draw(plan);
+
+    // one vertex of every pair invalid
+    for (int missing = 0; missing < 2; missing++) begin
+      plan = new_plan(1'(missing), 2'd1, 1'b0);
+      for (int v = 0; v < vertices; v++) begin
+        if (v % 2 != missing) plan.positions[v] = clipped_vertex();
+      end
+      for (int v = 2 + missing; v + 1 < vertices; v += 2) begin
+        add_around(plan, v, v - 1, v + 1);
+      end
+      queue_draw(plan);
+    end
+
+    // whole pairs skipped
+    plan = new_plan(1'b0, 2'd2, 1'b1);
+    for (int v = 0; v < vertices; v++) begin
+      if ((v / 2) % 3 != 1) plan.positions[v] = clipped_vertex();
+    end
+    for (int pair = 1; 2 * pair + 2 < vertices; pair += 3) begin
+      add_around(plan, 2 * pair, 2 * pair - 1, 2 * pair + 2);
+      add_around(plan, 2 * pair + 1, 2 * pair - 1, 2 * pair + 2);
+    end
+    queue_draw(plan);
+  endfunction
+
+  // The missing vertex goes in as corner 0, 1 and 2, each four times in a row so that every lane of
+  // the round-robin dispatch gets one copy.
+  function automatic void add_around(draw_plan plan, longint unsigned missing, longint unsigned low,
+                                     longint unsigned high);
+    repeat (4) plan.add_triangle(missing, low, high);
+    repeat (4) plan.add_triangle(low, missing, high);
+    repeat (4) plan.add_triangle(low, high, missing);
+  endfunction
 
   // mirrored back-to-back draws
   function automatic void queue_mirrored(draw_plan first, int delay, bit empty_between);
@@ -1149,6 +1293,66 @@ module pce_tb;
       queue_draw(random_draw(120));
     end
     queue_closing_draw();
+    wait_idle(8000);
+
+    run_backlog();
+  endtask
+
+  // Each pattern stalls the slave long enough to fill the 128 staging lines at peak rate, so the result
+  // FIFOs, the lane queues and at last idx_ready are held back. The phases repeat until the draw is done.
+  task automatic run_backlog();
+    draw_plan plan;
+    set_gaps(0, 0);
+    longest_index_stall = 0;
+    for (int pattern = 0; pattern < 7; pattern++) begin
+      u_axi_slave.setup(100, 100, 100, 0, 0, 0, content.next());
+      case (pattern)
+        0: begin
+          u_axi_slave.add_phase(400, 0, 0, 100);
+          u_axi_slave.add_phase(120, 100, 100, 100);
+        end
+        1: begin
+          u_axi_slave.add_phase(300, 0, 100, 100);
+          u_axi_slave.add_phase(300, 100, 0, 100);
+          u_axi_slave.add_phase(60, 100, 100, 100);
+        end
+        2: begin
+          u_axi_slave.add_phase(200, 0, 0, 100);
+          u_axi_slave.add_phase(400, 100, 0, 100, 1'b1);
+        end
+        3: begin
+          u_axi_slave.add_phase(250, 0, 0, 0);
+          u_axi_slave.add_phase(300, 100, 100, 0);
+          u_axi_slave.add_phase(80, 100, 100, 100);
+        end
+        4: begin
+          u_axi_slave.wait_for_valid(1'b1);
+          u_axi_slave.add_phase(300, 0, 0, 100);
+          u_axi_slave.add_phase(200, 100, 100, 100);
+        end
+        5: begin
+          u_axi_slave.add_phase(350, 100, 0, 100);
+          u_axi_slave.add_phase(30, 0, 100, 100);
+          u_axi_slave.add_phase(150, 0, 100, 100, 1'b1);
+          u_axi_slave.add_phase(40, 100, 100, 100);
+        end
+        default: begin
+          u_axi_slave.add_phase(content.range(150, 400), 0, 0, content.range(0, 100));
+          u_axi_slave.add_phase(content.range(20, 200), content.range(20, 100), content.range(20, 100), 100);
+        end
+      endcase
+      plan = new_plan(1'b0, 2'd0, 1'b0);
+      add_strip(plan, 3000 + 4 * content.range(0, 100));
+      queue_draw(plan);
+      wait_idle(8000);
+      expect_survivors(plan.draw_id, plan.indices.size() / 3);
+    end
+
+    // without a stall at the index port the FIFOs never filled
+    $display("longest idx_ready stall %0d cycles", longest_index_stall);
+    if (longest_index_stall < 100) begin
+      fail($sformatf("slave stalls held idx_ready low for at most %0d cycles", longest_index_stall));
+    end
   endtask
 
   // resets

@@ -30,6 +30,14 @@ module pce_tb_axi_slave
   } w_beat_t;
 
   typedef struct {
+    int cycles;
+    int aw_percent;
+    int w_percent;
+    int b_percent;
+    bit w_toggle;
+  } phase_t;
+
+  typedef struct {
     int     burst;
     longint due;
     bit     error;
@@ -45,6 +53,10 @@ module pce_tb_axi_slave
   int           error_percent;
   int           bad_id_percent;
   bit           error_lines[longint unsigned];
+  phase_t       phases[$];
+  int           phase;
+  int           phase_left;
+  bit           ready_after_valid;
 
   longint    cycle;
   w_beat_t   w_queue[$];
@@ -72,6 +84,9 @@ module pce_tb_axi_slave
     b_delay_max = 0;
     error_percent = 0;
     bad_id_percent = 0;
+    phase = 0;
+    phase_left = 0;
+    ready_after_valid = 1'b0;
     cycle = 0;
     filling = 0;
     filled_beats = 0;
@@ -102,6 +117,29 @@ module pce_tb_axi_slave
     error_percent = error_chance;
     bad_id_percent = bad_id_chance;
     random = new(seed);
+    phases.delete();
+    phase = 0;
+    phase_left = 0;
+    ready_after_valid = 1'b0;
+  endfunction
+
+  // stall phases, repeated in order until the next setup
+  function automatic void add_phase(int cycles, int aw_percent, int w_percent, int b_percent, bit w_toggle = 1'b0);
+    phase_t next;
+    next.cycles = cycles;
+    next.aw_percent = aw_percent;
+    next.w_percent = w_percent;
+    next.b_percent = b_percent;
+    next.w_toggle = w_toggle;
+    phases.push_back(next);
+    if (phases.size() == 1) begin
+      phase_left = cycles;
+    end
+  endfunction
+
+  // AXI allows a slave to wait for valid before it raises ready
+  function automatic void wait_for_valid(bit enable);
+    ready_after_valid = enable;
   endfunction
 
   function automatic void add_error_line(longint unsigned addr);
@@ -198,10 +236,24 @@ module pce_tb_axi_slave
     bit w_fire;
     bit b_fire;
     bit b_next;
+    int aw_percent;
+    int w_percent;
+    int b_percent;
+    bit w_toggle;
     aw_fire = axi_awvalid && axi_awready;
     w_fire = axi_wvalid && axi_wready;
     b_fire = axi_bvalid && axi_bready;
     b_next = b_valid_reg;
+    aw_percent = aw_ready_percent;
+    w_percent = w_ready_percent;
+    b_percent = b_ready_percent;
+    w_toggle = 1'b0;
+    if (phases.size() > 0) begin
+      aw_percent = phases[phase].aw_percent;
+      w_percent = phases[phase].w_percent;
+      b_percent = phases[phase].b_percent;
+      w_toggle = phases[phase].w_toggle;
+    end
 
     if (rst_n) begin
       // fixed fields hold in every cycle, not only with awvalid
@@ -264,7 +316,7 @@ module pce_tb_axi_slave
         bursts[done.burst].response_cycle = cycle;
         b_next = 1'b0;
       end
-      if (!b_next && responses.size() > 0 && responses[0].due <= cycle && random.chance(b_ready_percent)) begin
+      if (!b_next && responses.size() > 0 && responses[0].due <= cycle && random.chance(b_percent)) begin
         b_next = 1'b1;
         axi_bid <= responses[0].bad_id ? 4'(random.range(1, 15)) : 4'd0;
         if (responses[0].listed) begin
@@ -276,8 +328,22 @@ module pce_tb_axi_slave
         end
       end
 
-      aw_ready_reg <= random.chance(aw_ready_percent);
-      w_ready_reg <= random.chance(w_ready_percent);
+      aw_ready_reg <= random.chance(aw_percent);
+      w_ready_reg <= w_toggle ? !w_ready_reg : random.chance(w_percent);
+      if (ready_after_valid && !(axi_awvalid && !aw_fire)) begin
+        aw_ready_reg <= 1'b0;
+      end
+      if (ready_after_valid && !(axi_wvalid && !w_fire)) begin
+        w_ready_reg <= 1'b0;
+      end
+
+      if (phases.size() > 0) begin
+        phase_left--;
+        if (phase_left <= 0) begin
+          phase = (phase + 1) % phases.size();
+          phase_left = phases[phase].cycles;
+        end
+      end
     end else begin
       reset_seen = 1'b1;
       aw_waiting = 1'b0;

@@ -17,7 +17,7 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "pce_lane"
 lef = "build/pce_lane/pce_lane.lef"
-lib = { slow = "build/pce_lane/pce_lane_slow.lib", fast = "build/pce_lane/pce_lane_fast.lib" }
+lib = { slow = "build/pce_lane/pce_lane_slow.lib", typical = "build/pce_lane/pce_lane_typical.lib", fast = "build/pce_lane/pce_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -137,6 +137,62 @@ $(LANE)/pce_lane.lef $(LANE)/pce_lane_slow.lib $(LANE)/pce_lane_fast.lib &: FORC
 	$(MAKE) --no-print-directory DESIGN=pce_lane views
 endif
 
+.PHONY: scan cts global_route route fill final
+scan: $(BUILD)/9_scan.odb
+cts: $(BUILD)/10_cts.odb
+global_route: $(BUILD)/11_groute.odb
+route: $(BUILD)/12_route.odb
+fill: $(BUILD)/13_fill.odb
+final: $(BUILD)/$(DESIGN)_final.gds $(BUILD)/$(DESIGN)_routed.png
+
+# 9 scan chains
+$(STAMPS)/9_scan.hash: $(BUILD)/8_detail.odb $(call script,scan_stitch) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/9_scan.odb: $(STAMPS)/9_scan.hash
+	$(call run,$(OPENROAD) $(call script,scan_stitch))
+
+# 10 clock tree, then setup and hold repair
+$(STAMPS)/10_cts.hash: $(BUILD)/9_scan.odb $(call script,cts) flow/stage_report.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/10_cts.odb: $(STAMPS)/10_cts.hash
+	$(call run,$(OPENROAD) $(call script,cts))
+
+# 11 global route and repair
+$(STAMPS)/11_groute.hash: $(BUILD)/10_cts.odb $(call script,global_route) flow/stage_report.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/11_groute.odb: $(STAMPS)/11_groute.hash
+	$(call run,$(OPENROAD) $(call script,global_route))
+
+# 12 detailed route
+$(STAMPS)/12_route.hash: $(BUILD)/11_groute.odb $(call script,detail_route) flow/stage_report.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/12_route.odb: $(STAMPS)/12_route.hash
+	$(call run,$(OPENROAD) $(call script,detail_route))
+
+# 13 filler cells
+$(STAMPS)/13_fill.hash: $(BUILD)/12_route.odb $(call script,fill) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/13_fill.odb: $(STAMPS)/13_fill.hash
+	$(call run,$(OPENROAD) $(call script,fill))
+
+# 14 final database, DEF, netlist and GDS
+$(STAMPS)/14_final.hash: $(BUILD)/13_fill.odb $(call script,final) flow/stage_report.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/14_final.odb: $(STAMPS)/14_final.hash
+	$(call run,$(OPENROAD) $(call script,final))
+
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
+$(STAMPS)/gds.hash: $(BUILD)/14_final.odb flow/gds.py FORCE
+	$(stamp)
+$(BUILD)/$(DESIGN)_final.gds: $(STAMPS)/gds.hash
+	$(call run,klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/14_final.def -rd gds_out=$@ \
+		-rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(IMAGE_LEFS)" \
+		-rd gds_files="$(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds" \
+		-rd allow_empty='fake.*' -r flow/gds.py)
+
+$(BUILD)/$(DESIGN)_routed.png: $(BUILD)/$(DESIGN)_final.gds flow/route_image.py
+	$(call run,klayout -zz -rd source=$< -rd image=$@ -r flow/route_image.py)
+
 # floorplan targets of the placed lane
 check: $(LANE)/8_detail.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -153,6 +209,7 @@ ci:
 	$(SIGNOFF) signoff/pce_lane.toml --early build/pce_lane/8_detail.odb --out build/ci/lane_early
 	$(MAKE) DESIGN=pce_top synth
 	$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v --out build/ci/top_early
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -23,8 +23,8 @@ ideal clocks.
 |---|---|---|---|
 | Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane WNS +65.1 ps, top WNS -9.4 ps after placement | first placement, e72a2eb |
 | Hold | met at SS and FF, 8 ps uncertainty | lane +28.2 / -8.9 ps, top +23.5 / -14.5 ps (SS / FF), before hold repair | first placement, e72a2eb |
-| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload` |
-| Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh` |
+| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload` in CI, commit e72a2eb and later |
+| Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh` in CI, commit e72a2eb and later |
 | Lane size | about 21,000 cells | 20,693 synthesised, 22,002 placed (queue depth 12) | queue depth, first placement |
 | Top size | about 14,000 cells (size check allows 42,000) | 62,731 synthesised: **over** | first placement |
 | Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um, core 0.520 | first placement |
@@ -77,7 +77,9 @@ The test command, which CI runs:
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
 on both levels, the latency check, the lane through detailed placement with
 the floorplan check, and `signoff run --early` on the placed lane and on the
-top's synthesised netlist.
+top's synthesised netlist. On a clean clone with 8 cores it takes about 11
+minutes. The mutant draws and their survivors are in
+[runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 

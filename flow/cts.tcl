@@ -1,0 +1,101 @@
+source flow/load.tcl
+source flow/stage_report.tcl
+open_stage 9_scan.odb
+
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# register file clocks
+# left to themselves, the macros' clock pins get a tree of their own with a
+# large offset from the flops. They are taken off the net here and put on
+# the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clocks $iterm
+    }
+}
+foreach iterm $macro_clocks {
+    $iterm disconnect
+}
+
+# tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary \
+    -buf_list [list BUFx4_ASAP7_75t_$primary BUFx8_ASAP7_75t_$primary BUFx12_ASAP7_75t_$primary] \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# register files on the tree
+# each macro gets a buffer of its own beside its nearest leaf buffer, fed
+# from the same branch net, so that its clock pins see the depth of a leaf.
+# A leaf net shared with flops gave these pins 200 ps of slew.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+if {![llength $leaves]} {
+    error "cts: the tree has no leaf buffers"
+}
+set macro_pins {}
+foreach iterm $macro_clocks {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $macro_pins {
+    set box [[lindex $iterms 0] getBBox]
+    set best ""
+    foreach leaf $leaves {
+        set leaf_box [$leaf getBBox]
+        set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_regfile_$name]
+    $buffer setLocation [expr {[$box xMin] - 3 * [$block getDbUnitsPerMicron]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_regfile_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    utl::report "cts: $name clocked beside [$best getName]"
+}
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+set_dont_use $dont_use
+
+# repair
+# scan_en is left free so that the scan links between neighbouring flops
+# get their hold buffers with the functional paths.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
+
+# hold
+# the margin covers the gap between placement estimates and extracted wires
+# at FF. The kit's HB delay cells, barred with the other fractional drives,
+# are let in for this step only: most hold buffers sit on the scan links,
+# and an HB cell gives more delay for its area than BUFx2.
+set hold_margin 10
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+stage_report 10_cts
+
+save_stage 10_cts.odb

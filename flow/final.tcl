@@ -1,0 +1,17 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/stage_report.tcl
+open_stage 13_fill.odb
+
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "final: $net is not connected throughout"
+    }
+}
+
+save_stage 14_final.odb
+write_def $results/14_final.def
+write_verilog $results/14_final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+stage_report 14_final

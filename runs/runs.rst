@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow, named by the commit it was made from. WNS,
 TNS and hold are at the slow corner (SS, 0.63 V, 100 C) in mode ``func``,
-with placement parasitics and ideal clocks, from ``build/LEVEL/reports``.
-Hold at FF is given separately. No run has reached clock tree synthesis or
-routing yet, so overflow and DRC count are not available.
+with placement parasitics and ideal clocks, from ``build/LEVEL/reports``,
+except the routed lane, whose figures are signoff's on extracted
+parasitics. Hold at FF is given separately.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,17 @@ routing yet, so overflow and DRC count are not available.
      - Placed area (um2)
      - Die (um)
      - Record
+   * - ``pce_lane``
+     - c4a0d96
+     - routed, GDS
+     - +54.7
+     - 0
+     - +14.7 / +5.5
+     - 0
+     - 0
+     - utilization 63.5%
+     - 76.95 x 114.84
+     - `Lane routed to GDS <lane_routed.rst>`_
    * - ``pce_lane``
      - e72a2eb
      - detailed placement

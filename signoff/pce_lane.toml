@@ -3,7 +3,8 @@ design = "designs/pce_lane.json"
 
 [files]
 synth = "build/pce_lane/1_synth.v"
-odb = "build/pce_lane/8_detail.odb"
+odb = "build/pce_lane/14_final.odb"
+gds = "build/pce_lane/pce_lane_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

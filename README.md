@@ -10,29 +10,30 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_small.png" alt="pce_top placed" width="240">
 
-The design is **not signed off**. Both levels are placed; clock trees, routing,
-GDS and the whole sign-off runs are still to come.
+The design is **not signed off**. The lane is routed to GDS and passes the
+sign-off checks that were run on it; the top is placed. The top's clock tree,
+routing and GDS, and the whole sign-off runs of both levels, are still to come.
 
 ## Targets
 
 Measured figures come from the runs named in the last column (see
-[runs/runs.rst](runs/runs.rst)). Timing is at SS with placement parasitics and
-ideal clocks.
+[runs/runs.rst](runs/runs.rst)). Routed figures are signoff's, on extracted
+parasitics; placed figures use placement parasitics and ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane WNS +65.1 ps, top WNS -9.4 ps after placement | first placement, e72a2eb |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +28.2 / -8.9 ps, top +23.5 / -14.5 ps (SS / FF), before hold repair | first placement, e72a2eb |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane routed +54.7 ps; top placed -9.4 ps | lane routed, c4a0d96; first placement, e72a2eb |
+| Hold | met at SS and FF, 8 ps uncertainty | lane routed +14.7 / +5.5 ps (SS / FF); top placed +23.5 / -14.5 ps, before hold repair | lane routed, c4a0d96; first placement, e72a2eb |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload` in CI, commit e72a2eb and later |
 | Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh` in CI, commit e72a2eb and later |
 | Lane size | about 21,000 cells | 20,693 synthesised, 22,002 placed (queue depth 12) | queue depth, first placement |
 | Top size | about 14,000 cells (size check allows 42,000) | 62,731 synthesised: **over** | first placement |
 | Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um, core 0.520 | first placement |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | not built yet | none |
-| SLVT share | at most 35% of cells | lane 0%, top 1.2% (placement) | first placement |
-| Hold buffers | under 10% of cell area | not inserted yet | none |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | lane alone: latency 213 ps at SS, skew 20.6 ps; top tree and taps not built | lane routed, c4a0d96 |
+| SLVT share | at most 35% of cells | lane 0%, top 1.2% (placement) | first placement, e72a2eb |
+| Hold buffers | under 10% of cell area | lane 9.1%; top not repaired yet | lane routed, c4a0d96 |
 | Static IR drop | 0.5% lane, 2.5% top | not measured | none |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early checks only | CI |
+| Sign-off | SIGNOFF PASS at both levels | lane: 13 checks pass, antenna N/A, the rest not run; top: lock, design, bench, mutants and early checks | lane routed, c4a0d96; CI |
 
 ## Layout
 
@@ -61,6 +62,7 @@ flow uses the platform's files where they lie.
 ## Use
 
     make DESIGN=pce_lane report     # lane: synthesis to placement and timing
+    make DESIGN=pce_lane final      # lane: scan, clock tree, routing, fill, GDS
     make DESIGN=pce_top report      # top, on the lane's views
     make check                      # hold the placed lane to its floorplan
     tests/latency/run.sh            # latency check
@@ -85,8 +87,12 @@ minutes. The mutant draws and their survivors are in
 
 - The top's own logic is 62,731 cells against a plan of 14,000, over the 42,000
   that the size check allows (`signoff/pending`).
-- No clock tree, hold repair, routing, GDS, hand-off views of the routed lane,
-  scan stitching, flat timing or whole sign-off run yet.
+- The top has no clock tree (H-tree), hold repair, routing or GDS yet, and the
+  lane's hand-off views are still written from its placed database. No flat
+  timing and no whole sign-off run at either level yet.
+- The routed lane's hold slack at FF is 5.5 ps, on a scan link, and its hold
+  buffers take 9.1% of cell area against the 10% limit (see
+  [runs/lane_routed.rst](runs/lane_routed.rst)).
 - Coverage, gate-level simulation and the project's own scripts for the clock
   tree, SLVT share, hold buffers and four-state reset simulation are not run
   yet.

@@ -79,7 +79,7 @@ The test command, which CI runs:
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
 on both levels, the latency check, the lane through detailed placement with
 the floorplan check, and `signoff run --early` on the placed lane and on the
-top's synthesised netlist. On a clean clone with 8 cores it takes about 11
+top's synthesised netlist. On a clean clone with 8 cores it takes 11 to 14
 minutes. The mutant draws and their survivors are in
 [runs/mutants.rst](runs/mutants.rst).
 

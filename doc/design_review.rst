@@ -205,7 +205,10 @@ Found in design
      - high
      - A packet closes the open draw at once and holds only the opening of
        the next draw. The closed draw's token then releases its stream.
-     - Run ``window`` and the directed front-end cases under the watchdog.
+     - Run ``boundary``: a high-index draw, an empty draw closed by its last
+       beat or by the next packet, then a draw whose packet is late, under
+       the watchdog. The exact case (the empty draw's first beat above pair
+       8) is not built as its own test yet.
    * - D5
      - A triangle of draw D+1 waits for its draw's window, while the first
        beat of that draw's stream skips past the triangle's corners and is

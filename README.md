@@ -26,9 +26,9 @@ parasitics; placed figures use placement parasitics and ideal clocks.
 | Hold | met at SS and FF, 8 ps uncertainty | lane routed +14.7 / +5.5 ps (SS / FF); top placed +23.5 / -14.5 ps, before hold repair | lane routed, c4a0d96; first placement, e72a2eb |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload` in CI, commit e72a2eb and later |
 | Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh` in CI, commit e72a2eb and later |
-| Lane size | about 21,000 cells | 20,693 synthesised, 22,002 placed (queue depth 12) | queue depth, first placement |
-| Top size | about 14,000 cells (size check allows 42,000) | 62,731 synthesised: **over** | first placement |
-| Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um, core 0.520 | first placement |
+| Lane size | about 21,000 cells | 20,693 synthesised, 22,002 placed (queue depth 12) | queue depth (af0d234), first placement (e72a2eb) |
+| Top size | about 14,000 cells (size check allows 42,000) | 62,731 synthesised: **over** | first placement, e72a2eb |
+| Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um, core 0.520 | first placement, e72a2eb |
 | Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | lane alone: latency 213 ps at SS, skew 20.6 ps; top tree and taps not built | lane routed, c4a0d96 |
 | SLVT share | at most 35% of cells | lane 0%, top 1.2% (placement) | first placement, e72a2eb |
 | Hold buffers | under 10% of cell area | lane 9.1%; top not repaired yet | lane routed, c4a0d96 |

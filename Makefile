@@ -54,7 +54,8 @@ floorplan: $(BUILD)/6_pdn.odb
 global_place: $(BUILD)/7_place.odb
 place: $(BUILD)/8_detail.odb
 report: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt $(BUILD)/$(DESIGN).png
-views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typical.lib $(BUILD)/$(DESIGN)_fast.lib
+views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN).sdc $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typical.lib $(BUILD)/$(DESIGN)_fast.lib \
+	$(BUILD)/14_final.v $(BUILD)/$(DESIGN).spef $(REPORTS)/clock_insertion.txt
 
 # 1 synthesis
 $(STAMPS)/1_synth.hash: $(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/$(DESIGN)/settings.tcl FORCE
@@ -123,18 +124,32 @@ $(STAMPS)/image.hash: $(REPORTS)/timing_func.txt flow/image.py FORCE
 $(BUILD)/$(DESIGN).png: $(STAMPS)/image.hash
 	$(call run,klayout -zz -rd source=$(BUILD)/8_detail.def -rd image=$@ -rd lefs="$(IMAGE_LEFS)" -r flow/image.py)
 
-# timing and abstract views of the placed level, one session a corner
-$(STAMPS)/views.hash: $(BUILD)/8_detail.odb $(call script,views) $(COMMON) FORCE
+# hand-off views of the routed level: parasitics, then timing and abstract
+# views, one session a corner
+$(STAMPS)/extract.hash: $(BUILD)/14_final.odb flow/extract.tcl flow/platform.tcl flow/load.tcl FORCE
+	$(stamp)
+$(BUILD)/$(DESIGN).spef: $(STAMPS)/extract.hash
+	$(call run,$(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/views.hash: $(BUILD)/14_final.odb $(BUILD)/$(DESIGN).spef $(call script,views) $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/$(DESIGN)_%.lib: $(STAMPS)/views.hash
 	$(call run,env VIEW=$* $(OPENROAD) $(call script,views))
-$(BUILD)/$(DESIGN).lef: $(STAMPS)/views.hash
+$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN).sdc &: $(STAMPS)/views.hash
 	$(call run,env VIEW=lef $(OPENROAD) $(call script,views))
+
+# clock insertion of the routed level, which the top's tree is matched to
+$(STAMPS)/clock_insertion.hash: $(BUILD)/14_final.odb $(BUILD)/$(DESIGN).spef flow/clock_insertion.tcl $(COMMON) FORCE
+	$(stamp)
+$(REPORTS)/clock_insertion.txt: $(STAMPS)/clock_insertion.hash
+	$(call run,$(OPENROAD) flow/clock_insertion.tcl)
 
 # the top is placed on the lane's views
 ifeq ($(DESIGN),pce_top)
-$(LANE)/pce_lane.lef $(LANE)/pce_lane_slow.lib $(LANE)/pce_lane_fast.lib &: FORCE
+$(LANE)/pce_lane.lef $(LANE)/pce_lane_slow.lib $(LANE)/pce_lane_fast.lib $(LANE)/reports/clock_insertion.txt &: FORCE
 	$(MAKE) --no-print-directory DESIGN=pce_lane views
+$(LANE)/pce_lane_final.gds: FORCE
+	$(MAKE) --no-print-directory DESIGN=pce_lane final
 endif
 
 .PHONY: scan cts global_route route fill final
@@ -152,7 +167,10 @@ $(BUILD)/9_scan.odb: $(STAMPS)/9_scan.hash
 	$(call run,$(OPENROAD) $(call script,scan_stitch))
 
 # 10 clock tree, then setup and hold repair
-$(STAMPS)/10_cts.hash: $(BUILD)/9_scan.odb $(call script,cts) flow/stage_report.tcl $(COMMON) FORCE
+ifeq ($(DESIGN),pce_top)
+$(STAMPS)/10_cts.hash: $(LANE)/reports/clock_insertion.txt
+endif
+$(STAMPS)/10_cts.hash: $(BUILD)/9_scan.odb $(call script,cts) flow/macro_clocks.tcl flow/stage_report.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/10_cts.odb: $(STAMPS)/10_cts.hash
 	$(call run,$(OPENROAD) $(call script,cts))
@@ -182,13 +200,17 @@ $(BUILD)/14_final.odb: $(STAMPS)/14_final.hash
 	$(call run,$(OPENROAD) $(call script,final))
 
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
+ifeq ($(DESIGN),pce_top)
+BLOCK_GDS := pce_lane=$(LANE)/pce_lane_final.gds
+$(STAMPS)/gds.hash: $(LANE)/pce_lane_final.gds
+endif
 $(STAMPS)/gds.hash: $(BUILD)/14_final.odb flow/gds.py FORCE
 	$(stamp)
 $(BUILD)/$(DESIGN)_final.gds: $(STAMPS)/gds.hash
 	$(call run,klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/14_final.def -rd gds_out=$@ \
 		-rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(IMAGE_LEFS)" \
 		-rd gds_files="$(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds" \
-		-rd allow_empty='fake.*' -r flow/gds.py)
+		-rd block_gds="$(BLOCK_GDS)" -rd allow_empty='fake.*' -r flow/gds.py)
 
 $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/$(DESIGN)_final.gds flow/route_image.py
 	$(call run,klayout -zz -rd source=$< -rd image=$@ -r flow/route_image.py)
@@ -197,8 +219,9 @@ $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/$(DESIGN)_final.gds flow/route_image.py
 check: $(LANE)/8_detail.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the landing checks: model, testbench with mutants, latency, the lane placed
-# and held to its floorplan, and both levels' constraints before routing
+# the landing checks: model, testbench with mutants, latency, the lane routed
+# with its hand-off views and held to its floorplan, and both levels'
+# constraints before routing
 SIGNOFF = signoff run -j $(NUM_CORES)
 ci:
 	python3 -m unittest discover -s tests/model
@@ -210,6 +233,56 @@ ci:
 	$(MAKE) DESIGN=pce_top synth
 	$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v --out build/ci/top_early
 	@echo "ci: 8 passed, 0 failed"
+
+# the project's own sign-off scripts on the final layouts, one sta session
+# a mode and corner; every session runs even where one fails
+STA = sta -no_init -no_splash -threads 1 -exit
+SESSIONS := func_slow func_fast shift_slow shift_fast
+session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*))
+.PHONY: own_checks cell_shares flat_timing clock_check lane_clock_check clock_table
+
+own_checks:
+	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check; status=$$?; \
+		$(MAKE) clock_table && exit $$status
+
+cell_shares:
+	env LEVEL=pce_lane $(OPENROAD) scripts/cell_shares.tcl
+	env LEVEL=pce_top $(OPENROAD) scripts/cell_shares.tcl
+
+flat_timing: $(addprefix flat_timing_,$(SESSIONS))
+flat_timing_%:
+	env LEVEL=pce_top $(session_env) $(STA) scripts/flat_timing.tcl
+
+clock_check: $(addprefix clock_check_,$(SESSIONS))
+clock_check_%:
+	env LEVEL=pce_top $(session_env) $(STA) scripts/clock_check.tcl
+
+lane_clock_check: $(addprefix lane_clock_check_,$(SESSIONS))
+lane_clock_check_%:
+	env LEVEL=pce_lane $(session_env) $(STA) scripts/clock_check.tcl
+
+# arrival and insertion per tap at both corners
+TOP_REPORTS := build/pce_top/reports
+clock_table:
+	{ echo "=========  ======  ======  ======  ======  ======  ======"; \
+	  echo "branch     corner     tap   flops     min    mean     max"; \
+	  echo "=========  ======  ======  ======  ======  ======  ======"; \
+	  cat $(TOP_REPORTS)/clock_table_func_slow.txt $(TOP_REPORTS)/clock_table_func_fast.txt; \
+	  echo "=========  ======  ======  ======  ======  ======  ======"; } > $(TOP_REPORTS)/clock_table.rst
+
+# both levels from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks. Only a PASS of the command counts.
+.PHONY: signoff
+signoff:
+	$(MAKE) DESIGN=pce_lane final views
+	$(MAKE) DESIGN=pce_top final views
+	status=0; \
+	for level in pce_lane pce_top; do \
+		$(SIGNOFF) signoff/$$level.toml --out build/signoff/$$level | tee build/signoff_$$level.log; \
+		tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -25,6 +25,10 @@ create_clock -name clk -period $period [matching ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# the tree is built to the clock-pin slew limit at the slow corner, and
+# the flow's own clock check reads every pin of the tree against it.
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -28,45 +28,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # register files on the tree
-# each macro gets a buffer of its own beside its nearest leaf buffer, fed
-# from the same branch net, so that its clock pins see the depth of a leaf.
-# A leaf net shared with flops gave these pins 200 ps of slew.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
-if {![llength $leaves]} {
-    error "cts: the tree has no leaf buffers"
-}
-set macro_pins {}
-foreach iterm $macro_clocks {
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $macro_pins {
-    set box [[lindex $iterms 0] getBBox]
-    set best ""
-    foreach leaf $leaves {
-        set leaf_box [$leaf getBBox]
-        set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_regfile_$name]
-    $buffer setLocation [expr {[$box xMin] - 3 * [$block getDbUnitsPerMicron]}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block clknet_regfile_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    utl::report "cts: $name clocked beside [$best getName]"
-}
+source flow/macro_clocks.tcl
+hang_macro_clocks $macro_clocks
 
 # constraints against the built tree
 set ::clock_tree_built 1

@@ -21,7 +21,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 stage_report 12_route
 set handle [open $reports/12_route.txt a]
 puts $handle "drc_violations $violations"

@@ -13,5 +13,5 @@ save_stage 14_final.odb
 write_def $results/14_final.def
 write_verilog $results/14_final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 stage_report 14_final

@@ -19,6 +19,21 @@ top = layout.cell(design)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# a hardened block comes whole from its own GDS. It is copied in before the
+# kit's cells are read, which would otherwise add a second copy of every
+# cell that the block also holds.
+for entry in globals().get("block_gds", "").split():
+    name, path = entry.split("=", 1)
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    source = block_layout.cell(name)
+    target = layout.cell(name)
+    if source is None or target is None:
+        print(f"gds: block {name} is missing from {path} or from the design")
+        sys.exit(1)
+    target.copy_tree(source)
+
 for gds in gds_files.split():
     layout.read(gds)
 

@@ -66,3 +66,15 @@ proc save_stage {database} {
     global results
     write_db $results/$database
 }
+
+# routed parasitics; the kit has one set of rules, so every corner reads
+# the same values
+proc extract_routed {} {
+    global platform_dir cut_ohms
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cut_ohms {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}

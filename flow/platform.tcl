@@ -48,3 +48,8 @@ set tap_cell TAPCELL_ASAP7_75t_$primary
 # DFFHQx4 has no scan twin, so flops are mapped to DFFHQN only
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 set synthesis_dont_use [concat $dont_use {SDF*}]
+
+# via resistance in ohms for extraction
+# the technology LEF gives the cuts none, and set_layer_rc -via only reaches
+# the placement estimates. These are the platform's values.
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}

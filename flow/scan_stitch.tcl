@@ -9,6 +9,14 @@ if {$chain_count == 0 || $chain_count != [llength [get_ports scan_out*]]} {
     error "scan_stitch: scan_in and scan_out do not pair up"
 }
 
+# a level with blocks stitches only its own chains, on the lowest ports
+if {[info exists scan_chains]} {
+    if {$scan_chains > $chain_count} {
+        error "scan_stitch: $scan_chains chains for $chain_count ports"
+    }
+    set chain_count $scan_chains
+}
+
 # scan flops by location
 set flops {}
 foreach inst [$block getInsts] {
@@ -81,7 +89,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set pin_box [$port getBBox]
     set core [$block getCoreArea]
     set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$k]
-    $buffer setLocation [$core xMin] [expr {[$pin_box yMin] - [$pin_box yMin] % [$buffer_master getHeight]}]
+    set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$buffer_master getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$buffer_master getHeight]))}]
+    $buffer setLocation $x [expr {$y - $y % [$buffer_master getHeight]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $port_net
     set previous [odb::dbNet_create $block scan_in_buffered_$k]

@@ -4,6 +4,7 @@ set ::env(FLOW_HOME) [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) :
 source flow/platform.tcl
 source $settings
 source flow/pce_lane/m6_plan.tcl
+source scripts/outline.tcl
 
 foreach path [list $tech_lef {*}$cell_lefs $macro_lef_dir/fakeregfile_64x64.lef $database] {
     if {![file exists $path]} {
@@ -42,22 +43,18 @@ proc um {value} {
 }
 
 # outline and utilization
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
-set aspect [expr {$core_height / $core_width}]
-expect {abs($aspect - $aspect_ratio) < 0.03 * $aspect_ratio} [format "core aspect %.3f, settings %.3f" $aspect $aspect_ratio]
-set used 0.0
+lassign [outline_figures $block] aspect utilization
+incr checks 2
+foreach miss [outline_misses $aspect $utilization] {
+    puts "FAIL $miss"
+    incr failures
+}
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-expect {$utilization >= $core_utilization && $utilization <= $max_utilization} \
-    [format "utilization %.3f outside %.2f to %.2f" $utilization $core_utilization $max_utilization]
 
 # macros: six register files in two columns of three at the east edge, R0
 set columns {}

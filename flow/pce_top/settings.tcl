@@ -38,3 +38,8 @@ set place_density 0.55
 # repair works on the worst tenth of the failing endpoints only, which
 # bounds its run time while the spine still misses the clock.
 set repair_tns 10
+
+# scan
+# the spine stitches its own four chains on scan_in[3:0]; the other ports
+# pass to the lanes' chains.
+set scan_chains 4

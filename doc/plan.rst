@@ -177,7 +177,9 @@ Signal                 Width  Description
 =====================  =====  ==========================================
 
 The end-of-draw token carries the draw's dropped-index count in
-``tri_index[31:0]`` through the lane to the prefix sum.
+``tri_index[31:0]`` through the lane to the prefix sum. The count is written
+into the token's queue entry when the token is assembled. The other corner
+bits of a token are not defined, and the lane does not read them.
 
 
 Latency
@@ -219,23 +221,62 @@ peak rate, 14 to 17 with one survivor in 20, and 15 for a single triangle.
 Cell counts
 -----------
 
-Measured counts are the synthesised netlists' cells (Yosys ``stat``) of the
-run named in the Runs table, commit e72a2eb. The ceiling is the
-specification's planned size, and the size check allows 1.5 times it.
+Measured counts are the synthesised netlists' cells (Yosys ``stat``). The
+lane's come from the run named in the Runs table, commit e72a2eb, and the
+top's from the run recorded in "Spine storage and muxes resized". The ceiling
+is the specification's planned size, and the size check allows 1.5 times it.
 
 ===========================  ===========  ===========  =======  ======
 Level                        Estimate     Measured     Ceiling  Macros
 ===========================  ===========  ===========  =======  ======
 ``pce_lane``, each           21,000       20,693       42,000   6
 ``pce_lane``, four           84,000       82,772                24
-``pce_top`` without lanes    14,000       62,731       28,000   4
-Total                        98,000       145,503               28
+``pce_top`` without lanes    14,000       49,867       28,000   4
+Total                        98,000       132,639               28
 ===========================  ===========  ===========  =======  ======
 
 The lane's triangle queue depth, 12, was chosen at the first synthesis as the
-depth that comes nearest 21,000 cells. The top holds 12,045 flops, each with
-a synchronous reset, which with the kit's QN-only flops costs about two cells
-a flop. The result FIFOs hold 4,752 of them (4 x 12 entries of 99 bits) and
-the lanes' dispatch queues 2,156. The residency range checks take about 9,300
-cells and the packer about 4,800. The top is over both its estimate and the
-size check's 42,000, and is listed as an open item.
+depth that comes nearest 21,000 cells. The top holds 11,977 flops, of which
+the result FIFOs hold 4,752 (4 x 12 entries of 99 bits) and the lanes'
+dispatch queues 2,064. Flops are the largest part of the top, and the read
+and-or of the result FIFOs and the dispatch queues comes next. The top is
+over its estimate and over the size check's 42,000 (47,008 logic cells),
+and is listed as an open item.
+
+
+Resets
+------
+
+Every flop that holds control has a synchronous reset (valid bits, pointers,
+counts, credits, tags and state), so that no control output is unknown after
+reset. Storage that is always written before it is read has no reset, since
+with the kit's flops a synchronous reset costs a gate a flop. Until its first
+write such storage is unknown in a four-state simulation, and it is read only
+behind the control bit in the table.
+
+===========================  ========================  ==========  ==========================
+Storage                      Unit                      Bits        Read only while
+===========================  ========================  ==========  ==========================
+Index beat payload           ``pce_idx_input``         256         ``beat_valid``
+Vertex beat, pair and data   ``pce_vertex_pipe``       141         ``head_valid``
+Write broadcast data         ``pce_vertex_pipe``       116         ``vw_even_valid``,
+                                                                   ``vw_odd_valid``
+Triangle spans               ``pce_assembly``          384         ``fresh_triangles``
+Carried indices              ``pce_assembly``          64          ``carry_align``
+Draw ID and base             ``pce_assembly``          74          ``draw_push``
+Queue entries, order data    ``pce_lane_queue``        4 x 516     ``count``
+Dispatch corners             ``pce_distributor``       384         ``tri_valid``
+Result FIFO entries          ``pce_result_fifo``       4 x 1,188   ``count``
+Survivor bus, token count    ``pce_prefix_sum``        416         ``group_valid``
+Line registers               ``pce_packer``            1,024       the line's fill and strobe
+Draw FIFO entries            ``pce_draw_fifo``         296         ``count``
+Draw summaries               ``pce_axi_master``        560         ``summary_write``
+W data                       ``pce_axi_master``        512         ``axi_wvalid``
+===========================  ========================  ==========  ==========================
+
+A line register's words past the fill reach staging unset, and leave on AXI
+under a clear strobe. The kit's flops have only a QN output, so a flop that
+drives a macro, a lane pin or a port directly would need an inverter. The
+line registers, the W data, the dispatch corners, the write broadcast data
+and the draw FIFO entries therefore hold the complement of their value, and
+so do the result FIFO entries, whose read and-or then takes the true value.

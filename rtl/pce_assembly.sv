@@ -19,7 +19,6 @@ module pce_assembly (
   output logic [7:0][95:0]      item_corners,
   output logic [7:0]            item_token,
   output logic                  item_tag,
-  output logic [1:0][31:0]      token_dropped,
 
   output logic [2:0]            fresh_triangles,
   output logic                  fresh_token,
@@ -70,6 +69,7 @@ module pce_assembly (
   logic [1:0] cull_field;
   logic fifo_full;
   logic push_settling;
+  logic [5:0][95:0] triangle_corners;
   logic [5:0][30:0] span_high;
   logic [5:0][31:0] span_reach;
   logic [5:0] span_degenerate;
@@ -108,19 +108,22 @@ module pce_assembly (
   assign triangles = 3'(sequence_length / 5'd3);
   assign leftover = 2'(sequence_length - 5'd3 * {2'd0, triangles});
 
-  // triangles of the beat
+  // triangles of the beat. a token takes the place after the triangles and
+  // carries the dropped count in its first corner, since the lanes read no
+  // other corner of a token
   for (genvar j = 0; j < 6; j++) begin : g_span
-    assign item_corners[j] = {position[3*j+2], position[3*j+1], position[3*j]};
+    assign triangle_corners[j] = {position[3*j+2], position[3*j+1], position[3*j]};
+    assign item_corners[j] = item_token[j] ? {triangle_corners[j][95:32], closing_dropped} : triangle_corners[j];
 
     pce_tri_span u_span (
-      .corners    (item_corners[j]),
+      .corners    (triangle_corners[j]),
       .high_pair  (span_high[j]),
       .low_reach  (span_reach[j]),
       .degenerate (span_degenerate[j])
     );
   end
 
-  assign item_corners[6] = '0;
+  assign item_corners[6] = {64'd0, closing_dropped};
   assign item_corners[7] = '0;
 
   // token after the triangles
@@ -145,15 +148,6 @@ module pce_assembly (
       2'd1: closing_dropped = dropped_one;
       default: closing_dropped = dropped_two;
     endcase
-  end
-
-  // by draw tag, as at most two tokens wait at a time
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      token_dropped <= '0;
-    end else if (advance && closes) begin
-      token_dropped[index_seq[0]] <= closing_dropped;
-    end
   end
 
   always_comb begin
@@ -189,16 +183,16 @@ module pce_assembly (
     if (!rst_n) begin
       fresh_triangles <= 3'd0;
       fresh_token <= 1'b0;
-      fresh_high <= '0;
-      fresh_reach <= '0;
-      fresh_degenerate <= '0;
     end else begin
       fresh_triangles <= (advance && !beat_cfg && draw_open) ? triangles : 3'd0;
       fresh_token <= advance & closes;
-      fresh_high <= span_high;
-      fresh_reach <= span_reach;
-      fresh_degenerate <= span_degenerate;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_high <= span_high;
+    fresh_reach <= span_reach;
+    fresh_degenerate <= span_degenerate;
   end
 
   // carried indices
@@ -235,14 +229,15 @@ module pce_assembly (
     if (!rst_n) begin
       carry_count <= 2'd0;
       carry_align <= 3'b001;
-      carry0 <= '0;
-      carry1 <= '0;
     end else begin
       carry_count <= carry_count_next;
       carry_align <= {carry_count_next == 2'd2, carry_count_next == 2'd1, carry_count_next == 2'd0};
-      carry0 <= tail_index0;
-      carry1 <= tail_index1;
     end
+  end
+
+  always_ff @(posedge carry_clk) begin
+    carry0 <= tail_index0;
+    carry1 <= tail_index1;
   end
 
   // draw state
@@ -286,15 +281,16 @@ module pce_assembly (
       draw_push <= 1'b0;
       push_settling <= 1'b0;
       fifo_full <= 1'b0;
-      draw_id <= '0;
-      draw_base <= '0;
     end else begin
       draw_push <= advance & beat_cfg & ~draw_open;
       push_settling <= draw_push;
       fifo_full <= draw_full;
-      draw_id <= beat_data[63:32];
-      draw_base <= beat_data[111:70];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    draw_id <= beat_data[63:32];
+    draw_base <= beat_data[111:70];
   end
 
 endmodule

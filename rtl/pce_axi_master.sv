@@ -148,29 +148,21 @@ module pce_axi_master #(
     logic [7:0] end_sequence_value;
     logic [3:0] end_words_value;
 
+    // entries without reset, since summary_write and summary_issue cover them
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((summary_push && summary_write[DRAW_BITS-1:0] == DRAW_BITS'(draw)) || !rst_n),
+      .enable    (summary_push && summary_write[DRAW_BITS-1:0] == DRAW_BITS'(draw)),
       .scan_en   (scan_en),
       .gated_clk (summary_clk)
     );
 
     always_ff @(posedge summary_clk) begin
-      if (!rst_n) begin
-        read_value <= '0;
-        kept_value <= '0;
-        untested_value <= '0;
-        dropped_value <= '0;
-        end_sequence_value <= '0;
-        end_words_value <= '0;
-      end else begin
-        read_value <= summary_read;
-        kept_value <= summary_kept;
-        untested_value <= summary_untested;
-        dropped_value <= summary_dropped;
-        end_sequence_value <= summary_end_sequence;
-        end_words_value <= summary_end_words;
-      end
+      read_value <= summary_read;
+      kept_value <= summary_kept;
+      untested_value <= summary_untested;
+      dropped_value <= summary_dropped;
+      end_sequence_value <= summary_end_sequence;
+      end_words_value <= summary_end_words;
     end
 
     assign read_store[draw] = read_value;
@@ -540,17 +532,33 @@ module pce_axi_master #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_wdata <= '0;
       axi_wstrb <= '0;
       axi_wlast <= 1'b0;
       w_line <= 1'b0;
     end else if (w_free) begin
-      axi_wdata <= arrival_data;
       axi_wstrb <= arrival_strobe;
       axi_wlast <= fetch_last;
       w_line <= !fetch_record;
     end
   end
+
+  // data, valid only behind axi_wvalid. it is held inverted, so that the
+  // QN output of the kit's flops drives the port without an inverter
+  logic w_clk;
+  logic [511:0] w_data_inverted;
+
+  pce_clock_gate u_w_gate (
+    .clk       (clk),
+    .enable    (w_free),
+    .scan_en   (scan_en),
+    .gated_clk (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_data_inverted <= ~arrival_data;
+  end
+
+  assign axi_wdata = ~w_data_inverted;
 
   // a staging line is free once its W beat has gone
   always_ff @(posedge clk) begin

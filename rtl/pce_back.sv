@@ -111,6 +111,7 @@ module pce_back
   pce_prefix_sum u_prefix_sum (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_token    (head_token),
     .head_keep     (head_keep),

@@ -46,7 +46,6 @@ module pce_distributor (
   logic [7:0][95:0] item_corners;
   logic [7:0] item_token;
   logic item_tag;
-  logic [1:0][31:0] token_dropped;
   logic [2:0] fresh_triangles;
   logic fresh_token;
   logic [5:0][30:0] fresh_high;
@@ -75,7 +74,6 @@ module pce_distributor (
     .item_corners     (item_corners),
     .item_token       (item_token),
     .item_tag         (item_tag),
-    .token_dropped    (token_dropped),
     .fresh_triangles  (fresh_triangles),
     .fresh_token      (fresh_token),
     .fresh_high       (fresh_high),
@@ -225,7 +223,20 @@ module pce_distributor (
     end
   end
 
-  // residency of the lane heads
+  // residency of the lane heads. a window bit is read with the low slot bits
+  // decoded, which maps to far fewer cells than a binary mux of 128 ways
+  function automatic logic window_bit(logic [127:0] valid, logic [6:0] slot);
+    logic [7:0] low;
+    logic [15:0] group;
+    for (int i = 0; i < 8; i++) begin
+      low[i] = slot[2:0] == 3'(i);
+    end
+    for (int g = 0; g < 16; g++) begin
+      group[g] = |(valid[8*g +: 8] & low);
+    end
+    return group[slot[6:3]];
+  endfunction
+
   logic [LANES-1:0] head_token;
   logic [LANES-1:0] head_tag;
   logic [LANES-1:0][95:0] head_corners;
@@ -255,9 +266,9 @@ module pce_distributor (
       end
       head_wait[lane] = ~head_token[lane] & head_checked[lane] & pending;
 
-      delivered = window_valid[head_slots[lane][6:0]]
-                & window_valid[head_slots[lane][13:7]]
-                & window_valid[head_slots[lane][20:14]];
+      delivered = window_bit(window_valid, head_slots[lane][6:0])
+                & window_bit(window_valid, head_slots[lane][13:7])
+                & window_bit(window_valid, head_slots[lane][20:14]);
       head_tested[lane] = head_checked[lane] & same_draw & ~above_end & delivered;
     end
   end
@@ -335,7 +346,6 @@ module pce_distributor (
       tri_untested <= '0;
       tri_cull <= '0;
       tri_front_cw <= '0;
-      tri_index <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         tri_valid[lane] <= pop[lane];
@@ -343,14 +353,22 @@ module pce_distributor (
         tri_untested[lane] <= ~head_token[lane] & ~head_tested[lane];
         tri_cull[2*lane +: 2] <= draw_cull[head_tag[lane]];
         tri_front_cw[lane] <= draw_front_cw[head_tag[lane]];
-        if (head_token[lane]) begin
-          tri_index[96*lane +: 96] <= {64'd0, token_dropped[head_tag[lane]]};
-        end else begin
-          tri_index[96*lane +: 96] <= head_corners[lane];
-        end
       end
     end
   end
+
+  // corners, or a token's dropped count, read by a lane only behind
+  // tri_valid. they are held inverted, so that the QN output of the kit's
+  // flops drives the lane pin without an inverter
+  logic [LANES*96-1:0] index_inverted;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      index_inverted[96*lane +: 96] <= ~head_corners[lane];
+    end
+  end
+
+  assign tri_index = ~index_inverted;
 
   // tokens sent
   always_ff @(posedge clk) begin

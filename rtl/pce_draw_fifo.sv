@@ -75,25 +75,23 @@ module pce_draw_fifo #(
     logic [31:0] id_value;
     logic [41:0] base_value;
 
+    // entries without reset, since count covers them
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((push && write_pointer == POINTER_BITS'(entry)) || !rst_n),
+      .enable    (push && write_pointer == POINTER_BITS'(entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
+    // held inverted, as the inputs come straight from the distributor's
+    // QN-only flops
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        id_value <= '0;
-        base_value <= '0;
-      end else begin
-        id_value <= draw_id;
-        base_value <= draw_base;
-      end
+      id_value <= ~draw_id;
+      base_value <= ~draw_base;
     end
 
-    assign id_store[entry] = id_value;
-    assign base_store[entry] = base_value;
+    assign id_store[entry] = ~id_value;
+    assign base_store[entry] = ~base_value;
   end
 
 endmodule

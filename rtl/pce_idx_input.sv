@@ -41,16 +41,19 @@ module pce_idx_input (
 
   always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
-      beat_data <= '0;
       beat_cfg <= 1'b0;
       beat_last <= 1'b0;
       beat_count <= '0;
     end else begin
-      beat_data <= idx_data;
       beat_cfg <= idx_cfg;
       beat_last <= idx_last;
       beat_count <= idx_count;
     end
+  end
+
+  // payload, read only behind beat_valid
+  always_ff @(posedge beat_clk) begin
+    beat_data <= idx_data;
   end
 
   always_ff @(posedge clk) begin

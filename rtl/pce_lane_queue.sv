@@ -28,7 +28,6 @@ module pce_lane_queue (
   logic [SLOTS-1:0] slot_first;
   logic [SLOTS-1:0] slot_second;
   logic [SLOTS-1:0] slot_load;
-  logic [1:0] read_slot;
   logic [SLOTS-1:0] read_mask;
   logic [1:0] write_slot;
   logic [1:0] added;
@@ -42,7 +41,26 @@ module pce_lane_queue (
     end
   end
 
-  // entries
+  // entries, without reset since count covers them. the first item goes to
+  // the write slot and the second to the next one, which always has the
+  // other parity, so each parity has one input for its two slots
+  logic [1:0][97:0] parity_data;
+  logic [1:0][30:0] parity_high;
+  logic last_parity;
+
+  assign parity_data[0] = write_slot[0] ? write_second : write_first;
+  assign parity_data[1] = write_slot[0] ? write_first : write_second;
+  assign parity_high[0] = last_parity ? second_high : first_high;
+  assign parity_high[1] = last_parity ? first_high : second_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_parity <= 1'b0;
+    end else begin
+      last_parity <= write_slot[0];
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic data_clk;
     logic high_clk;
@@ -51,36 +69,24 @@ module pce_lane_queue (
 
     pce_clock_gate u_data_gate (
       .clk       (clk),
-      .enable    (slot_load[s] | ~rst_n),
+      .enable    (slot_load[s]),
       .scan_en   (scan_en),
       .gated_clk (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else if (2'(s) == write_slot) begin
-        data <= write_first;
-      end else begin
-        data <= write_second;
-      end
+      data <= parity_data[s % 2];
     end
 
     pce_clock_gate u_high_gate (
       .clk       (clk),
-      .enable    (slot_first[s] | slot_second[s] | ~rst_n),
+      .enable    (slot_first[s] | slot_second[s]),
       .scan_en   (scan_en),
       .gated_clk (high_clk)
     );
 
     always_ff @(posedge high_clk) begin
-      if (!rst_n) begin
-        high <= '0;
-      end else if (slot_first[s]) begin
-        high <= first_high;
-      end else begin
-        high <= second_high;
-      end
+      high <= parity_high[s % 2];
     end
 
     assign slot_data[s] = data;
@@ -114,12 +120,10 @@ module pce_lane_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_slot <= 2'd0;
       read_mask <= 4'b0001;
       write_slot <= 2'd0;
       count <= 3'd0;
     end else begin
-      read_slot <= read_slot + {1'b0, pop};
       if (pop) begin
         read_mask <= {read_mask[2:0], read_mask[3]};
       end
@@ -131,17 +135,17 @@ module pce_lane_queue (
   // head, whose order data comes from the inputs in the cycle after its write
   logic head_fresh;
 
-  assign head = slot_data[read_slot];
   assign head_fresh = |(read_mask & slot_first);
+  assign head_slots = {head[70:64], head[38:32], head[6:0]};
 
   always_comb begin
+    head = '0;
     head_high = '0;
     head_checked = 1'b0;
-    head_slots = '0;
     for (int s = 0; s < SLOTS; s++) begin
+      head = head | ({98{read_mask[s]}} & slot_data[s]);
       head_high = head_high | ({31{read_mask[s]}} & slot_high[s]);
       head_checked = head_checked | (read_mask[s] & slot_checked[s]);
-      head_slots = head_slots | ({21{read_mask[s]}} & {slot_data[s][70:64], slot_data[s][38:32], slot_data[s][6:0]});
     end
     if (head_fresh) begin
       head_high = first_high;

@@ -46,8 +46,8 @@ module pce_packer
   logic close_next;
   logic [7:0] next_sequence;
   logic [5:0] following_slot;
-  logic [31:0] words [16];
-  logic [31:0] placed [16];
+  logic [15:0][31:0] words;
+  logic [15:0][31:0] placed;
   logic [15:0] enable_current;
   logic [15:0] enable_next;
 
@@ -75,17 +75,27 @@ module pce_packer
   assign next_sequence = line_sequence + 8'(close_current) + 8'(close_next);
   assign following_slot = line_sequence[6:1] + 6'(line_sequence[0]);
 
-  // place group word j at line word (fill + j) mod 16
+  // place group word j at line word (fill + j) mod 16, rotating by one fill
+  // bit at a time so that every line word shares the same four stages
+  assign words = {128'd0, group_index};
+
   always_comb begin
-    for (int word = 0; word < 16; word++) begin
-      if (word < 12) begin
-        words[word] = group_index[word*32 +: 32];
-      end else begin
-        words[word] = '0;
+    logic [15:0][31:0] rotated;
+    logic [15:0][31:0] shifted;
+    rotated = words;
+    for (int stage = 0; stage < 4; stage++) begin
+      for (int word = 0; word < 16; word++) begin
+        shifted[word] = rotated[(word + 16 - (1 << stage)) % 16];
+      end
+      if (fill[stage]) begin
+        rotated = shifted;
       end
     end
+    placed = rotated;
+  end
+
+  always_comb begin
     for (int word = 0; word < 16; word++) begin
-      placed[word] = words[4'(4'(word) - fill)];
       enable_current[word] = group_accept && 5'(word) >= 5'(fill) && 5'(word) < total;
       enable_next[word] = group_accept && crosses && 4'(word) < remainder;
     end
@@ -118,24 +128,23 @@ module pce_packer
 
     for (genvar word = 0; word < 16; word++) begin : g_word
       logic word_clk;
-      logic [31:0] value;
+      logic [31:0] inverted;
 
       pce_clock_gate u_gate (
         .clk       (clk),
-        .enable    (word_enable[word] || !rst_n),
+        .enable    (word_enable[word]),
         .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 
+      // words past the fill go to staging unset and leave with a clear
+      // strobe. the word is held inverted because the kit's flops have only a
+      // QN output, which then drives the macro pin without an inverter
       always_ff @(posedge word_clk) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else begin
-          value <= placed[word];
-        end
+        inverted <= ~placed[word];
       end
 
-      assign write_data[bank*512 + word*32 +: 32] = value;
+      assign write_data[bank*512 + word*32 +: 32] = ~inverted;
     end
 
     // an open line that the group now accepted will close is not written,

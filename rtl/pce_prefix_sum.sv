@@ -3,6 +3,7 @@ module pce_prefix_sum
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [LANES-1:0]     head_valid,
   input  logic [LANES-1:0]     head_token,
@@ -28,10 +29,10 @@ module pce_prefix_sum
   logic [LANES-1:0] token;
   logic [LANES-1:0] keep;
   logic [LANES-1:0] untested;
-  logic [95:0] index [LANES];
   logic [LANES-1:0] take;
   logic [LANES-1:0] survive;
   logic [LANES-1:0] select [LANES];
+  logic [LANES-1:0] source [LANES];
   logic [2:0] taken;
   logic [2:0] read_count;
   logic [2:0] kept_count;
@@ -56,7 +57,6 @@ module pce_prefix_sum
       token[step] = head_token[lane];
       keep[step] = head_keep[lane];
       untested[step] = head_untested[lane];
-      index[step] = head_index[lane*96 +: 96];
     end
   end
 
@@ -93,11 +93,21 @@ module pce_prefix_sum
     end
   end
 
+  // the indices are taken from the lanes' heads directly, so that they pass
+  // one and-or and not a rotation as well
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        source[slot][lane] = select[slot][2'(lane) - turn];
+      end
+    end
+  end
+
   always_comb begin
     compacted = '0;
     for (int slot = 0; slot < LANES; slot++) begin
-      for (int step = slot; step < LANES; step++) begin
-        compacted[slot*96 +: 96] = compacted[slot*96 +: 96] | (index[step] & {96{select[slot][step]}});
+      for (int lane = 0; lane < LANES; lane++) begin
+        compacted[slot*96 +: 96] = compacted[slot*96 +: 96] | (head_index[lane*96 +: 96] & {96{source[slot][lane]}});
       end
     end
   end
@@ -116,7 +126,9 @@ module pce_prefix_sum
       kept_count = kept_count + 3'(survive[step]);
       untested_count = untested_count + 3'(survive[step] && untested[step]);
       token_taken = token_taken || (take[step] && token[step]);
-      token_count = token_count | (index[step][31:0] & {32{take[step] && token[step]}});
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      token_count = token_count | (head_index[lane*96 +: 32] & {32{pop[lane] && head_token[lane]}});
     end
   end
 
@@ -140,19 +152,30 @@ module pce_prefix_sum
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_count <= '0;
-      group_index <= '0;
       group_token <= 1'b0;
       group_read <= '0;
       group_untested <= '0;
-      draw_dropped <= '0;
     end else if (space) begin
       group_count <= kept_count;
-      group_index <= compacted;
       group_token <= token_taken;
       group_read <= read_count;
       group_untested <= untested_count;
-      draw_dropped <= token_count;
     end
+  end
+
+  // survivor indices and the token's count, read only behind group_valid
+  logic group_clk;
+
+  pce_clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (space),
+    .scan_en   (scan_en),
+    .gated_clk (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_index <= compacted;
+    draw_dropped <= token_count;
   end
 
   // draw totals run one group behind, so the wide adders start from registers

@@ -8,12 +8,8 @@ module pce_range_check (
 );
 
   logic [5:0] present;
-  logic [5:0] above_draw;
-  logic [5:0][5:0] above_slot;
   logic [5:0] near_draw;
   logic [5:0][5:0] near_slot;
-  logic [5:0] pick;
-  logic [30:0] picked;
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
@@ -21,25 +17,18 @@ module pce_range_check (
     end
   end
 
-  // comparisons
+  // range flags, compared with every pair ahead in parallel
   always_comb begin
     near_draw = '0;
     near_slot = '0;
-    above_draw = '0;
-    above_slot = '0;
     for (int k = 0; k < 6; k++) begin
       near_draw[k] = low_reach[k] >= {1'b0, draw_high};
-      above_draw[k] = high_pair[k] > draw_high;
       for (int j = 0; j <= k; j++) begin
         near_slot[k][j] = low_reach[k] >= {1'b0, high_pair[j]};
-      end
-      for (int j = 0; j < k; j++) begin
-        above_slot[k][j] = high_pair[k] > high_pair[j];
       end
     end
   end
 
-  // range flags
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       in_range[k] = near_draw[k];
@@ -49,15 +38,44 @@ module pce_range_check (
     end
   end
 
-  // running highest pair
+  // running highest pair, which only feeds the next beat, so it takes the
+  // higher of each two triangles first and then the highest of three
+  logic [2:0][30:0] twin_high;
+  logic [2:0] twin_present;
+  logic [2:0] above_draw;
+  logic [2:0][2:0] above_twin;
+  logic [2:0] pick;
+  logic [30:0] picked;
+
   always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      pick[k] = present[k] & above_draw[k];
-      for (int j = 0; j < 6; j++) begin
+    for (int t = 0; t < 3; t++) begin
+      twin_present[t] = present[2*t];
+      if (present[2*t+1] && high_pair[2*t+1] > high_pair[2*t]) begin
+        twin_high[t] = high_pair[2*t+1];
+      end else begin
+        twin_high[t] = high_pair[2*t];
+      end
+    end
+  end
+
+  always_comb begin
+    above_twin = '0;
+    for (int k = 0; k < 3; k++) begin
+      above_draw[k] = twin_high[k] > draw_high;
+      for (int j = 0; j < k; j++) begin
+        above_twin[k][j] = twin_high[k] > twin_high[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      pick[k] = twin_present[k] & above_draw[k];
+      for (int j = 0; j < 3; j++) begin
         if (j < k) begin
-          pick[k] = pick[k] & (~present[j] | above_slot[k][j]);
+          pick[k] = pick[k] & (~twin_present[j] | above_twin[k][j]);
         end else if (j > k) begin
-          pick[k] = pick[k] & (~present[j] | ~above_slot[j][k]);
+          pick[k] = pick[k] & (~twin_present[j] | ~above_twin[j][k]);
         end
       end
     end
@@ -65,11 +83,11 @@ module pce_range_check (
 
   always_comb begin
     picked = '0;
-    for (int k = 0; k < 6; k++) begin
-      picked = picked | ({31{pick[k]}} & high_pair[k]);
+    for (int k = 0; k < 3; k++) begin
+      picked = picked | ({31{pick[k]}} & twin_high[k]);
     end
   end
 
-  assign new_draw_high = (pick == 6'd0) ? draw_high : picked;
+  assign new_draw_high = (pick == 3'd0) ? draw_high : picked;
 
 endmodule

@@ -97,7 +97,9 @@ module pce_result_fifo
     end
   end
 
-  // entries, each on its own gated clock
+  // entries, each on its own gated clock and without reset, since count
+  // covers them. an entry holds the inverted result, so that the QN output
+  // of the kit's flops gives the true value to the read and-or
   for (genvar entry = 0; entry < RESULT_FIFO_DEPTH; entry++) begin : g_entry
     logic write_entry;
     logic entry_clk;
@@ -107,20 +109,16 @@ module pce_result_fifo
 
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_entry || !rst_n),
+      .enable    (write_entry),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= incoming;
-      end
+      value <= ~incoming;
     end
 
-    assign stored[entry] = value;
+    assign stored[entry] = ~value;
   end
 
 endmodule

@@ -48,13 +48,23 @@ module pce_vertex_pipe (
     .gated_clk (head_clk)
   );
 
+  logic [2:0] head_flags;
+  logic [140:0] head_payload;
+
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
-      head_beat <= '0;
+      head_flags <= '0;
     end else begin
-      head_beat <= vtx_data;
+      head_flags <= vtx_data[143:141];
     end
   end
+
+  // pair and vertices, read only behind head_valid
+  always_ff @(posedge head_clk) begin
+    head_payload <= vtx_data[140:0];
+  end
+
+  assign head_beat = {head_flags, head_payload};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,18 +237,28 @@ module pce_vertex_pipe (
   // write broadcast to the lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vw_addr <= '0;
       vw_even_valid <= 1'b0;
       vw_odd_valid <= 1'b0;
-      vw_even <= '0;
-      vw_odd <= '0;
     end else begin
-      vw_addr <= pair[5:0];
       vw_even_valid <= accept & new_vertex & even_valid;
       vw_odd_valid <= accept & new_vertex & odd_valid;
-      vw_even <= head_beat[VERTEX_BITS-1:0];
-      vw_odd <= head_beat[2*VERTEX_BITS-1:VERTEX_BITS];
     end
   end
+
+  // held inverted, so that the QN output of the kit's flops drives the lane
+  // pin without an inverter
+  logic [5:0] addr_inverted;
+  logic [VERTEX_BITS-1:0] even_inverted;
+  logic [VERTEX_BITS-1:0] odd_inverted;
+
+  always_ff @(posedge clk) begin
+    addr_inverted <= ~pair[5:0];
+    even_inverted <= ~head_beat[VERTEX_BITS-1:0];
+    odd_inverted <= ~head_beat[2*VERTEX_BITS-1:VERTEX_BITS];
+  end
+
+  assign vw_addr = ~addr_inverted;
+  assign vw_even = ~even_inverted;
+  assign vw_odd = ~odd_inverted;
 
 endmodule

@@ -54,6 +54,17 @@ parasitics. Hold at FF is given separately.
      - 51,448 (cells, taps, four RAMs, four lanes)
      - 233.23 x 356.13
      - `First placement of both levels <first_placement.rst>`_
+   * - ``pce_top``
+     - the commit of its record
+     - synthesis only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 13,301 synthesised (49,867 cells)
+     - none
+     - `Spine storage and muxes resized <spine_size.rst>`_
    * - ``pce_lane``
      - af0d234
      - synthesis only

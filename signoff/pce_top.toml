@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/pce_top/1_synth.v"
-odb = "build/pce_top/8_detail.odb"
+odb = "build/pce_top/14_final.odb"
+gds = "build/pce_top/pce_top_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -17,6 +18,7 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "pce_lane"
 lef = "build/pce_lane/pce_lane.lef"
+gds = "build/pce_lane/pce_lane_final.gds"
 lib = { slow = "build/pce_lane/pce_lane_slow.lib", typical = "build/pce_lane/pce_lane_typical.lib", fast = "build/pce_lane/pce_lane_fast.lib" }
 
 [[mode]]

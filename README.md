@@ -27,7 +27,7 @@ parasitics; placed figures use placement parasitics and ideal clocks.
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload` in CI, commit e72a2eb and later |
 | Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh` in CI, commit e72a2eb and later |
 | Lane size | about 21,000 cells | 20,693 synthesised, 22,002 placed (queue depth 12) | queue depth (af0d234), first placement (e72a2eb) |
-| Top size | about 14,000 cells (size check allows 42,000) | 62,731 synthesised: **over** | first placement, e72a2eb |
+| Top size | about 14,000 cells (size check allows 42,000 logic cells) | 49,867 synthesised, 47,008 logic: **over** | [spine resized](runs/spine_size.rst) |
 | Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um, core 0.520 | first placement, e72a2eb |
 | Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | lane alone: latency 213 ps at SS, skew 20.6 ps; top tree and taps not built | lane routed, c4a0d96 |
 | SLVT share | at most 35% of cells | lane 0%, top 1.2% (placement) | first placement, e72a2eb |
@@ -85,8 +85,8 @@ minutes. The mutant draws and their survivors are in
 
 ## Open items
 
-- The top's own logic is 62,731 cells against a plan of 14,000, over the 42,000
-  that the size check allows (`signoff/pending`).
+- The top's own logic is 47,008 cells (49,867 in all) against a plan of 14,000,
+  over the 42,000 that the size check allows (`signoff/pending`).
 - The top has no clock tree (H-tree), hold repair, routing or GDS yet, and the
   lane's hand-off views are still written from its placed database. No flat
   timing and no whole sign-off run at either level yet.

@@ -219,20 +219,21 @@ $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/$(DESIGN)_final.gds flow/route_image.py
 check: $(LANE)/8_detail.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the landing checks: model, testbench with mutants, latency, the lane routed
-# with its hand-off views and held to its floorplan, and both levels'
-# constraints before routing
+# the landing checks: model, testbench with mutants, latency, reset, the
+# lane routed with its hand-off views and held to its floorplan, and both
+# levels' constraints before routing
 SIGNOFF = signoff run -j $(NUM_CORES)
 ci:
 	python3 -m unittest discover -s tests/model
 	$(SIGNOFF) signoff/pce_lane.toml --only lock,design,bench,mutants --out build/ci/lane_function
 	$(SIGNOFF) signoff/pce_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 	tests/latency/run.sh build/ci/latency
+	tests/reset/run.sh build/ci/reset
 	$(MAKE) DESIGN=pce_lane place views check
 	$(SIGNOFF) signoff/pce_lane.toml --early build/pce_lane/8_detail.odb --out build/ci/lane_early
 	$(MAKE) DESIGN=pce_top synth
 	$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v --out build/ci/top_early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # the project's own sign-off scripts on the final layouts, one sta session
 # a mode and corner; every session runs even where one fails
@@ -242,8 +243,21 @@ session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, 
 .PHONY: own_checks cell_shares flat_timing clock_check lane_clock_check clock_table
 
 own_checks:
-	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check; status=$$?; \
+	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check scan_shift reset_sim latency; status=$$?; \
 		$(MAKE) clock_table && exit $$status
+
+# scan shift through every chain of both levels' final netlists, the
+# four-state reset simulation of the RTL, and the latency check
+.PHONY: scan_shift reset_sim latency
+scan_shift:
+	tests/scan/run.sh pce_lane build/scan/pce_lane
+	tests/scan/run.sh pce_top build/scan/pce_top
+
+reset_sim:
+	tests/reset/run.sh build/reset
+
+latency:
+	tests/latency/run.sh build/latency
 
 cell_shares:
 	env LEVEL=pce_lane $(OPENROAD) scripts/cell_shares.tcl

@@ -280,3 +280,79 @@ drives a macro, a lane pin or a port directly would need an inverter. The
 line registers, the W data, the dispatch corners, the write broadcast data
 and the draw FIFO entries therefore hold the complement of their value, and
 so do the result FIFO entries, whose read and-or then takes the true value.
+
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The lane's outline comes from 52% starting utilization (standard cells and
+macros over the core) at an aspect of 1.5, which gives a die of 76.95 x
+114.84 um. Its six register files stand in two columns of three on the east
+side with their pins facing west, and an 8 um channel between the columns
+carries the outer column's pins. Every signal pin lies on the west edge in
+the middle third of its height, on M4 and M6, with ``clk`` at the exact
+middle. One third of the M6 tracks is kept free for the top in bands of
+3.2 um every 9.6 um, and the M6 supply straps sit between the bands.
+
+The top's die is two lane widths and the 75 um spine wide, and two lane
+heights, a 10 um channel and the staging strip tall (233.23 x 356.13 um).
+Lanes 0 and 1 stand east of the spine in R0 and lanes 2 and 3 west of it in
+MY, so that every lane's pin edge faces the spine. The four staging RAMs
+stand in two rows of two across the strip, with the west pair mirrored, so
+that all their pins face the central column. Index, vertex, clock, reset and
+scan pins lie on the south edge of the spine, and the AXI and completion
+pins on the north edge above the central column.
+
+Power
+~~~~~
+
+The lane has M1 and M2 rails, M5 straps that also cross the register files'
+M4 supply pins, and M6 straps between the reserved bands, which are its
+supply pins. The top has M1 and M2 rails, M5 and M6 straps in the spine and
+the strip, M7 straps upright over the whole die, which cross the lanes' M6
+pins, and M8 and M9 straps over the whole die. The top is fed from bumps on
+M9 (``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): a bump
+on every M9 strap of each rail every 34.56 um along it.
+
+Clock
+~~~~~
+
+Each level's tree is built to the SDC's clock-path slew limit of 60 ps at SS.
+
+The lane's tree is built by the tree builder from the ``clk`` pin, with
+BUFx4, BUFx8 and BUFx12. The register files' clock pins are taken off the net
+first and hung on the finished tree: a BUFx4 on the spot of a leaf buffer,
+fed from that leaf's branch, drives a BUFx16f beside the macro, since each
+clock pin is 25 fF. A register file therefore sees one buffer more than the
+flops. Each branch feeds at most one macro while a free one is near.
+
+The top's spine tree is built first, by the tree builder from the ``clk``
+pin with a buffer at least every 30 um. The wire buffers between the pin and
+the tree's root are then removed, and a trunk of BUFx12f buffers every
+50 um climbs the spine from the pin to the root. The root lies at the
+spine's centre line, midway between the lane taps. From the root, one
+buffer feeds the spine tree and another the H-tree, whose bar runs east and
+west to a branch buffer 4 um inside each lane's pin edge, and whose branches
+run north and south to a tap buffer beside each lane's ``clk`` pin. The
+script finds every position from the lanes' pins and the die, so the tree
+follows the floorplan. The staging RAMs hang on the spine tree as the
+register files do in the lane.
+
+A lane's flops sit behind the H-tree and the lane's own tree. The lane's
+build writes the mean insertion of its registers, and the top's tree script
+adds BUFx12f buffers at the root, on the spine branch or on the H-tree,
+whichever is early, until the mean arrival at the spine's flops and the mean
+arrival at the lanes' flops at SS are within half a buffer.
+
+Scan
+~~~~
+
+Flops are swapped to their scan twins after the floorplan and stitched by
+location after placement, four chains in each lane on its own
+``scan_in[3:0]`` and four in the spine on the top's ``scan_in[3:0]``. The
+top's ``scan_in[19:4]`` and ``scan_out[19:4]`` pass to the lanes' chains.
+Each link inverts, since the scan flop has only QN. Hold on the scan links
+is repaired with ``scan_en`` free, with the functional paths.

@@ -49,7 +49,6 @@ repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 # at FF. The kit's HB delay cells, barred with the other fractional drives,
 # are let in for this step only: most hold buffers sit on the scan links,
 # and an HB cell gives more delay for its area than BUFx2.
-set hold_margin 10
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -21,7 +21,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-extract_routed
+extract_routed $reports/12_route.spef
 stage_report 12_route
 set handle [open $reports/12_route.txt a]
 puts $handle "drc_violations $violations"

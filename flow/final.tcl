@@ -13,5 +13,5 @@ save_stage 14_final.odb
 write_def $results/14_final.def
 write_verilog $results/14_final.v
 
-extract_routed
+extract_routed $reports/14_final.spef
 stage_report 14_final

@@ -21,7 +21,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-set hold_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental

@@ -68,13 +68,21 @@ proc save_stage {database} {
 }
 
 # routed parasitics; the kit has one set of rules, so every corner reads
-# the same values
-proc extract_routed {} {
-    global platform_dir cut_ohms
+# the same values. They are read back for each loaded corner: after
+# extract_parasitics alone, a stage report read setup +161 ps at SS and hold
+# -24.8 ps at FF, where sta on the written SPEF read +55.8 and +2.4 ps.
+proc extract_routed {{spef ""}} {
+    global platform_dir cut_ohms corners
     set tech [ord::get_db_tech]
     dict for {layer ohms} $cut_ohms {
         [$tech findLayer $layer] setResistance $ohms
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    if {$spef ne ""} {
+        write_spef $spef
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
 }

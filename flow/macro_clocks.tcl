@@ -1,3 +1,22 @@
+# whether a clock buffer is fed from the clock pin through buffers alone
+proc ungated {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 0
+}
+
 # Hangs macro clock pins on the register tree once it is built. Each macro
 # gets a pair of buffers of its own: a small one on the spot of a leaf
 # buffer, fed from that leaf's branch net, and a large one beside the macro's
@@ -13,14 +32,16 @@ proc hang_macro_clocks {macro_clocks} {
     set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary]
     set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary]
 
+    # leaves behind a clock gate are left out, since a macro there would
+    # be clocked only when the gate opens
     set leaves {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_* [$inst getName]]} {
+        if {[string match clkbuf_leaf_* [$inst getName]] && [ungated $inst]} {
             lappend leaves $inst
         }
     }
     if {![llength $leaves]} {
-        error "cts: the tree has no leaf buffers"
+        error "cts: the tree has no ungated leaf buffers"
     }
 
     set macro_pins {}

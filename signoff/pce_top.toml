@@ -1,4 +1,4 @@
-include = "signoff/pce_top.limits.toml"
+include = ["signoff/pce_top.limits.toml", "signoff/pce_top.bumps.toml"]
 design = "designs/pce_top.json"
 patience = 4
 

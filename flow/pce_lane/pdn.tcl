@@ -41,11 +41,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # register files
-# their supply pins are M4 bars across the full width, which the core M5
-# straps cross.
+# their supply pins are M4 bars across the full width. Each macro draws
+# 3.6 mA, which the core's narrow M5 straps carried with 1% of drop, so the
+# macros get wide M5 straps of their own, tied to the M4 bars and to the
+# core's M6 straps above.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing $macro_m5_width \
+    -pitch [expr {4 * $macro_m5_width}] -offset [expr {$macro_m5_width / 2}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -43,6 +43,7 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 2.16
 set m5_strap_offset 1.5
 set m6_strap_width 0.288
+set macro_m5_width 0.312
 set m6_strap_spacing 2.4
 
 # routing
@@ -54,3 +55,8 @@ set min_clock_layer M4
 set place_density 0.72
 set max_utilization 0.75
 set repair_tns 100
+
+# hold repair margin, ps
+# register-file inputs ended 2.4 ps above hold at FF after routing with
+# 10 ps, and flat timing reads hold inside a block a few ps worse.
+set hold_margin 15

@@ -285,7 +285,6 @@ repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 
 # hold
 # as in the lane, the HB delay cells are let in for this step only.
-set hold_margin 10
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

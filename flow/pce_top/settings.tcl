@@ -39,6 +39,9 @@ set place_density 0.55
 # bounds its run time while the spine still misses the clock.
 set repair_tns 10
 
+# hold repair margin, ps
+set hold_margin 10
+
 # scan
 # the spine stitches its own four chains on scan_in[3:0]; the other ports
 # pass to the lanes' chains.

@@ -219,14 +219,14 @@ $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/$(DESIGN)_final.gds flow/route_image.py
 check: $(LANE)/8_detail.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the landing checks: model, testbench with mutants, latency, reset, the
-# lane routed with its hand-off views and held to its floorplan, and both
-# levels' constraints before routing
+# the landing checks: model, testbench with coverage and mutants, latency,
+# reset, the lane routed with its hand-off views and held to its floorplan,
+# and both levels' constraints before routing
 SIGNOFF = signoff run -j $(NUM_CORES)
 ci:
 	python3 -m unittest discover -s tests/model
-	$(SIGNOFF) signoff/pce_lane.toml --only lock,design,bench,mutants --out build/ci/lane_function
-	$(SIGNOFF) signoff/pce_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	$(SIGNOFF) signoff/pce_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane_function
+	$(SIGNOFF) signoff/pce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	tests/latency/run.sh build/ci/latency
 	tests/reset/run.sh build/ci/reset
 	$(MAKE) DESIGN=pce_lane place views check
@@ -284,12 +284,18 @@ clock_table:
 	  cat $(TOP_REPORTS)/clock_table_func_slow.txt $(TOP_REPORTS)/clock_table_func_fast.txt; \
 	  echo "=========  ======  ======  ======  ======  ======  ======"; } > $(TOP_REPORTS)/clock_table.rst
 
+# the top's bump feed points for the IR check, from its power grid
+.PHONY: bumps
+bumps: build/pce_top/6_pdn.odb
+	$(OPENROAD) scripts/bumps.tcl
+
 # both levels from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks. Only a PASS of the command counts.
 .PHONY: signoff
 signoff:
 	$(MAKE) DESIGN=pce_lane final views
 	$(MAKE) DESIGN=pce_top final views
+	$(MAKE) bumps
 	status=0; \
 	for level in pce_lane pce_top; do \
 		$(SIGNOFF) signoff/$$level.toml --out build/signoff/$$level | tee build/signoff_$$level.log; \

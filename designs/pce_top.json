@@ -50,7 +50,9 @@
    "tb/pce_tb_scoreboard.sv",
    "tb/pce_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [
    "tests/cases"
   ],
@@ -63,11 +65,11 @@
    "+test=alignment",
    "+test=window",
    "+test=boundary",
+   "+test=empty_open",
    "+test=axi",
    "+test=reset",
    "+test=random +seed=1",
-   "+test=random +seed=2",
-   "+test=random +seed=3",
+   "+test=random +seed=2 +rounds=2",
    "+test=model +case=back_to_back,boundary_4k,cull_modes,dropped,errors,grid16,grid32,index_sizes,last_beat,random,residency,short_draws,test_order,vertex_stream,workload"
   ]
  },

@@ -205,10 +205,14 @@ Found in design
      - high
      - A packet closes the open draw at once and holds only the opening of
        the next draw. The closed draw's token then releases its stream.
-     - Run ``boundary``: a high-index draw, an empty draw closed by its last
-       beat or by the next packet, then a draw whose packet is late, under
-       the watchdog. The exact case (the empty draw's first beat above pair
-       8) is not built as its own test yet.
+     - Run ``empty_open``: an open draw with no index whose stream starts
+       above pair 8 (pairs 9 to 2^31 - 16), closed by the next packet, which
+       comes before that stream or 60 cycles after the draw's own packet,
+       after reset, behind a draw with triangles and twice in a row, under
+       the watchdog. The run also fails if the packet never meets the empty
+       draw before its stream has started. Run ``boundary``: an empty draw
+       closed by its last beat or by the next packet, then a draw whose
+       packet is late.
    * - D5
      - A triangle of draw D+1 waits for its draw's window, while the first
        beat of that draw's stream skips past the triangle's corners and is

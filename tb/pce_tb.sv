@@ -3,161 +3,7 @@
 module pce_tb;
   import pce_tb_pkg::*;
 
-  logic         clk;
-  logic         rst_n;
-
-  logic         idx_valid;
-  logic         idx_ready;
-  logic [255:0] idx_data;
-  logic         idx_cfg;
-  logic         idx_last;
-  logic [4:0]   idx_count;
-
-  logic         vtx_valid;
-  logic         vtx_ready;
-  logic [143:0] vtx_data;
-
-  logic         axi_awvalid;
-  logic         axi_awready;
-  logic [3:0]   axi_awid;
-  logic [47:0]  axi_awaddr;
-  logic [7:0]   axi_awlen;
-  logic [2:0]   axi_awsize;
-  logic [1:0]   axi_awburst;
-  logic         axi_wvalid;
-  logic         axi_wready;
-  logic [511:0] axi_wdata;
-  logic [63:0]  axi_wstrb;
-  logic         axi_wlast;
-  logic         axi_bvalid;
-  logic         axi_bready;
-  logic [3:0]   axi_bid;
-  logic [1:0]   axi_bresp;
-
-  logic         done_valid;
-  logic [31:0]  done_draw_id;
-  logic         done_error;
-
-  logic         scan_en;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
-
-  pce_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .idx_valid    (idx_valid),
-    .idx_ready    (idx_ready),
-    .idx_data     (idx_data),
-    .idx_cfg      (idx_cfg),
-    .idx_last     (idx_last),
-    .idx_count    (idx_count),
-    .vtx_valid    (vtx_valid),
-    .vtx_ready    (vtx_ready),
-    .vtx_data     (vtx_data),
-    .axi_awvalid  (axi_awvalid),
-    .axi_awready  (axi_awready),
-    .axi_awid     (axi_awid),
-    .axi_awaddr   (axi_awaddr),
-    .axi_awlen    (axi_awlen),
-    .axi_awsize   (axi_awsize),
-    .axi_awburst  (axi_awburst),
-    .axi_wvalid   (axi_wvalid),
-    .axi_wready   (axi_wready),
-    .axi_wdata    (axi_wdata),
-    .axi_wstrb    (axi_wstrb),
-    .axi_wlast    (axi_wlast),
-    .axi_bvalid   (axi_bvalid),
-    .axi_bready   (axi_bready),
-    .axi_bid      (axi_bid),
-    .axi_bresp    (axi_bresp),
-    .done_valid   (done_valid),
-    .done_draw_id (done_draw_id),
-    .done_error   (done_error),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
-
-  pce_tb_idx_source u_idx_source (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .idx_valid (idx_valid),
-    .idx_ready (idx_ready),
-    .idx_data  (idx_data),
-    .idx_cfg   (idx_cfg),
-    .idx_last  (idx_last),
-    .idx_count (idx_count)
-  );
-
-  pce_tb_vtx_source u_vtx_source (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .vtx_valid (vtx_valid),
-    .vtx_ready (vtx_ready),
-    .vtx_data  (vtx_data)
-  );
-
-  pce_tb_axi_slave u_axi_slave (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_awid    (axi_awid),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awlen   (axi_awlen),
-    .axi_awsize  (axi_awsize),
-    .axi_awburst (axi_awburst),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wlast   (axi_wlast),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_bid     (axi_bid),
-    .axi_bresp   (axi_bresp)
-  );
-
-  pce_tb_scoreboard u_scoreboard (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .idx_valid    (idx_valid),
-    .idx_ready    (idx_ready),
-    .idx_data     (idx_data),
-    .idx_cfg      (idx_cfg),
-    .idx_last     (idx_last),
-    .idx_count    (idx_count),
-    .vtx_valid    (vtx_valid),
-    .vtx_ready    (vtx_ready),
-    .vtx_data     (vtx_data),
-    .done_valid   (done_valid),
-    .done_draw_id (done_draw_id),
-    .done_error   (done_error)
-  );
-
-  assign scan_en = 1'b0;
-  assign scan_in = '0;
-
-  // clock from +period_ns
-  real    period_ns;
-  longint period_ps;
-  longint high_ps;
-
-  initial begin
-    clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.943;
-      fail("no +period_ns given");
-    end
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
-    forever begin
-      #(real'(period_ps - high_ps) / 1000.0);
-      clk = 1'b1;
-      #(real'(high_ps) / 1000.0);
-      clk = 1'b0;
-    end
-  end
+  `include "pce_tb_hookup.svh"
 
   // progress and watchdog
   longint cycle;
@@ -262,6 +108,9 @@ module pce_tb;
   end
 
   // test control
+  localparam int              FIRST_ID = 32'h0000_0100;
+  localparam longint unsigned FIRST_BASE = 64'h0000_0123_4000;
+
   random_source    content;
   string           test_name;
   int              seed;
@@ -276,8 +125,8 @@ module pce_tb;
     measure_enable = 1'b0;
     measure_id = '0;
     expected_draws = 0;
-    next_id = 32'h0000_0100;
-    next_base = 64'h0000_0123_4000;
+    next_id = FIRST_ID;
+    next_base = FIRST_BASE;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -285,11 +134,7 @@ module pce_tb;
       test_name = "";
     end
     content = new(64'(seed) * 64'h1000_0001 + 64'd7);
-    clear_shared();
-    u_scoreboard.flush();
-    u_axi_slave.flush();
-    u_idx_source.flush();
-    u_vtx_source.flush();
+    flush_bench();
 
     case (test_name)
       "workload":  run_workload();
@@ -298,6 +143,7 @@ module pce_tb;
       "alignment": run_alignment();
       "window":    run_window();
       "boundary":  run_boundary();
+      "empty_open": run_empty_open();
       "axi":       run_axi();
       "reset":     run_reset();
       "random":    run_random();
@@ -314,13 +160,8 @@ module pce_tb;
   task automatic apply_reset(int length, bit offer_at_release = 1'b0);
     @(negedge clk);
     rst_n = 1'b0;
-    u_idx_source.flush();
-    u_vtx_source.flush();
-    u_axi_slave.flush();
-    u_scoreboard.flush();
-    clear_shared();
+    flush_bench();
     expected_draws = 0;
-    checked_draws = 0;
     repeat (length - 1) @(negedge clk);
 
     // beats queued now are offered in the first cycle after reset
@@ -1251,6 +1092,93 @@ module pce_tb;
     end
   endtask
 
+  // packets that meet an open draw with no index and no started stream
+  int unstarted_meetings;
+
+  initial begin
+    unstarted_meetings = 0;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && idx_valid && idx_cfg && u_scoreboard.open_draw_unstarted()) begin
+      unstarted_meetings++;
+    end
+  end
+
+  // an open draw with no index whose stream begins above the look-ahead
+  function automatic draw_plan empty_open_draw(longint unsigned first_pair, int shape);
+    draw_plan plan;
+    plan = new_plan(1'(shape % 2), 2'd1, 1'b0);
+    plan.tail = TAIL_NEXT_CONFIG;
+    case (shape)
+      0: plan.positions[2 * first_pair] = random_vertex(60000);
+      1: plan.positions[2 * first_pair + 1] = random_vertex(60000);
+      default: fill_vertices(plan, 2 * first_pair, 2, 60000, 0, 0);
+    endcase
+    if (shape != 3) begin
+      fill_vertices(plan, 2 * first_pair + 2, 3, 60000, 0, 0);
+      fill_vertices(plan, 2 * first_pair + 8, 2, 60000, 0, 0);
+    end
+    return plan;
+  endfunction
+
+  function automatic draw_plan local_draw(int triangles);
+    draw_plan plan;
+    plan = new_plan(content.chance(50), 2'(content.below(3)), content.chance(50));
+    fill_vertices(plan, 0, 24, 60000, 0, 0);
+    add_local_triangles(plan, 0, 24, triangles, 4, 0, 0);
+    return plan;
+  endfunction
+
+  // The packet of the next draw must close the empty draw at once, which releases its stream. A packet
+  // that waited for that stream to start would never be taken, and the watchdog ends the run.
+  task automatic run_empty_open();
+    longint unsigned first_pairs[7];
+    cycle_limit = 40000;
+    first_pairs = '{LOOK_AHEAD_PAIRS + 1, LOOK_AHEAD_PAIRS + 2, 40, 63, 64, 1000, 31'h7fff_fff0};
+    apply_reset(10);
+    set_gaps(0, 0);
+
+    foreach (first_pairs[k]) begin
+      for (int order = 0; order < 4; order++) begin
+        draw_plan empty;
+        draw_plan next;
+        int meetings;
+        meetings = unstarted_meetings;
+
+        // right after reset, or behind a draw with triangles
+        if (order == 0) begin
+          apply_reset(8);
+        end else begin
+          queue_draw(local_draw(10));
+        end
+
+        empty = empty_open_draw(first_pairs[k], (k + order) % 4);
+        if (order == 2) begin
+          empty.stream_delay = 40;
+        end
+        queue_draw(empty);
+
+        // a second empty draw, closed by the packet of the third
+        if (order == 3) begin
+          queue_draw(empty_open_draw(first_pairs[k] + 5, k % 4));
+        end
+
+        next = local_draw(12);
+        next.config_delay = order == 2 ? 0 : 60;
+        queue_draw(next);
+        wait_idle();
+
+        expect_survivors(empty.draw_id, 0);
+        expect_untested(next.draw_id, 0);
+        if (unstarted_meetings == meetings) begin
+          fail($sformatf("first pair %0d, order %0d: no packet met the empty draw before its stream started",
+                         first_pairs[k], order));
+        end
+      end
+    end
+  endtask
+
   // AXI stalls, errors, 4 KB pages
   task automatic run_axi();
     draw_plan plan;
@@ -1437,10 +1365,27 @@ module pce_tb;
     short_draw();
   endtask
 
-  // random draws
+  // random draws, a round for each seed from +seed on
   task automatic run_random();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 1;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) begin
+        wait_idle();
+        content = new(64'(seed + round) * 64'h1000_0001 + 64'd7);
+        next_id = FIRST_ID;
+        next_base = FIRST_BASE;
+      end
+      random_round();
+    end
+  endtask
+
+  // one seed's draws, as a run of their own would give them
+  task automatic random_round();
     int draws;
-    cycle_limit = 150000;
+    cycle_limit = cycle + 150000;
     apply_reset(10);
     set_gaps(content.range(0, 40), content.range(0, 40));
     u_axi_slave.setup(content.range(30, 100), content.range(30, 100), content.range(30, 100), content.range(0, 12),

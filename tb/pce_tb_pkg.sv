@@ -78,6 +78,7 @@ package pce_tb_pkg;
   class stream_model;
     bit [54:0]       vertices[longint unsigned];
     bit              delivered;
+    int              beats;
     longint unsigned highest_pair;
     bit              closed;
     bit              overrun;

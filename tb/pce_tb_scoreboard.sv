@@ -134,8 +134,13 @@ module pce_tb_scoreboard
   // the bench knows triangles only as the index port takes them, so its highest corner is never below the
   // engine's. Dispatch is not visible at the ports, so a draw counts as finished once its last index beat,
   // or the packet that closes it, has been taken.
+  // The simulator may evaluate both operands of && and ||, so a queue of class handles is never indexed
+  // past its end inside one condition, where the null handle would stop the simulation.
   function automatic bit draw_closed(int number);
-    return number >= 0 && number < draws.size() && draws[number].closed;
+    if (number < 0 || number >= draws.size()) begin
+      return 1'b0;
+    end
+    return draws[number].closed;
   endfunction
 
   function automatic longint unsigned draw_highest(int number);
@@ -160,29 +165,56 @@ module pce_tb_scoreboard
                      draw_highest(beat.stream));
   endfunction
 
+  // The open draw has no index yet and no beat of its stream has been allowed. A held first beat above the
+  // look-ahead then waits for the packet that closes the draw. While an index beat taken at the last edge is
+  // not yet in the model, the answer is no, since that beat may have closed the draw.
+  function automatic bit open_draw_unstarted();
+    int open;
+    if (!draw_open || index_late_valid) begin
+      return 1'b0;
+    end
+    open = draws.size() - 1;
+    if (draws[open].indices.size() != 0) begin
+      return 1'b0;
+    end
+    if (streams.size() <= open) begin
+      return 1'b1;
+    end
+    return streams.size() == open + 1 && holding && streams[open].beats == 1;
+  endfunction
+
   // vertex beats, split into streams
   function automatic void take_vertex_beat(bit [143:0] data);
     stream_model stream;
     vertex_hold_t beat;
     longint unsigned pair;
+    bit opened;
 
     // the port holds at most one beat that the rules do not allow yet
-    if (holding && !streams[hold.stream].overrun) begin
-      streams[hold.stream].overrun = 1'b1;
-      fail($sformatf("vertex beat taken at cycle %0d while the beat taken at cycle %0d was not yet allowed (%s)",
-                     cycle, hold.cycle, hold_reason(hold)));
+    if (holding) begin
+      if (!streams[hold.stream].overrun) begin
+        streams[hold.stream].overrun = 1'b1;
+        fail($sformatf("vertex beat taken at cycle %0d while the beat taken at cycle %0d was not yet allowed (%s)",
+                       cycle, hold.cycle, hold_reason(hold)));
+      end
     end
 
     beat.first = 1'b0;
-    if (streams.size() == 0 || streams[streams.size() - 1].closed) begin
+    opened = streams.size() > 0;
+    if (opened) begin
+      opened = !streams[streams.size() - 1].closed;
+    end
+    if (!opened) begin
       stream = new();
       stream.delivered = 1'b0;
+      stream.beats = 0;
       stream.closed = 1'b0;
       stream.overrun = 1'b0;
       streams.push_back(stream);
       beat.first = streams.size() > 1;
     end
     stream = streams[streams.size() - 1];
+    stream.beats++;
     pair = longint'(data[140:110]);
     beat.stream = streams.size() - 1;
     beat.pair = pair;
@@ -360,7 +392,10 @@ module pce_tb_scoreboard
 
   function automatic void check_ready_draws();
     while (next_check < draws.size()) begin
-      if (!draws[next_check].closed || streams.size() <= next_check || !streams[next_check].closed) begin
+      if (!draws[next_check].closed || streams.size() <= next_check) begin
+        break;
+      end
+      if (!streams[next_check].closed) begin
         break;
       end
       if (!draws[next_check].resolved) begin

@@ -282,6 +282,16 @@ and the draw FIFO entries therefore hold the complement of their value, and
 so do the result FIFO entries, whose read and-or then takes the true value.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 74ba5a2 (the resized spine), with the testbench
+of commit 92d829b. The lane's outline is fixed at 76.95 x 114.84 um, from
+52% starting utilization at an aspect of 1.5. A later change to the RTL or
+the outline needs a reason from a report, a review or a failing test, and
+is recorded with it.
+
+
 Physical design
 ---------------
 
@@ -309,9 +319,10 @@ pins on the north edge above the central column.
 Power
 ~~~~~
 
-The lane has M1 and M2 rails, M5 straps that also cross the register files'
-M4 supply pins, and M6 straps between the reserved bands, which are its
-supply pins. The top has M1 and M2 rails, M5 and M6 straps in the spine and
+The lane has M1 and M2 rails, M5 straps, and M6 straps between the reserved
+bands, which are its supply pins. Each register file draws about 3.6 mA
+(2.5 mW), so it has M5 straps of its own, 0.312 um wide, seven a net, tied to
+its M4 supply bars below and to the M6 straps above. The top has M1 and M2 rails, M5 and M6 straps in the spine and
 the strip, M7 straps upright over the whole die, which cross the lanes' M6
 pins, and M8 and M9 straps over the whole die. The top is fed from bumps on
 M9 (``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): a bump
@@ -327,7 +338,9 @@ BUFx4, BUFx8 and BUFx12. The register files' clock pins are taken off the net
 first and hung on the finished tree: a BUFx4 on the spot of a leaf buffer,
 fed from that leaf's branch, drives a BUFx16f beside the macro, since each
 clock pin is 25 fF. A register file therefore sees one buffer more than the
-flops. Each branch feeds at most one macro while a free one is near.
+flops. Only leaves fed from the pin through buffers alone are used, never one
+behind a clock gate, and each branch feeds at most one macro while a free one
+is near.
 
 The top's spine tree is built first, by the tree builder from the ``clk``
 pin with a buffer at least every 30 um. The wire buffers between the pin and

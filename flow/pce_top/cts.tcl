@@ -38,6 +38,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary \
     -buf_list [list BUFx4_ASAP7_75t_$primary BUFx8_ASAP7_75t_$primary BUFx12_ASAP7_75t_$primary] \
     -distance_between_buffers 30 -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# staging RAMs on the register tree
+source flow/macro_clocks.tcl
+hang_macro_clocks $ram_clocks
+
 # the wire buffers between the pin and the tree's root go, since the trunk
 # takes their place
 set wire_buffers {}
@@ -66,10 +70,6 @@ if {[llength $wire_buffers] && $net ne $clock_net} {
     odb::dbNet_destroy $net
 }
 utl::report "cts: [llength $wire_buffers] wire buffers before the tree's root removed"
-
-# staging RAMs on the register tree
-source flow/macro_clocks.tcl
-hang_macro_clocks $ram_clocks
 
 # trunk and H-tree
 # the trunk climbs the spine from the clock pin to the root, midway between

@@ -73,13 +73,21 @@ yosys -q -p "read_liberty -ignore_miss_func $libs; write_verilog -noattr $out/ce
 cat $netlists | grep -oE '^ *(DECAP|FILLER|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' | sort -u \
   | awk '{ print "module " $1 ";\nendmodule" }' > "$out/physical_cells.v"
 
+# the clock gate's model is written for the first flavour; repair may swap
+# a gate to SLVT, which behaves alike
+cat > "$out/clock_gates.v" <<'MODEL'
+module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+MODEL
+
 # the shift run is short, so the C++ is compiled without optimization, and
 # the lane is compiled once rather than inlined four times at the top
 rm -rf "$out/obj"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module scan_shift_tb -DSCAN_CHAINS="$chains" $defines -Mdir "$out/obj" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tests/scan/scan.vlt \
-  "$out/cells.v" "$out/physical_cells.v" tests/latency/ICGx1_ASAP7_75t_L.sv macros/fakeregfile_64x64.sv macros/fakeram7_64x256.sv \
+  "$out/cells.v" "$out/physical_cells.v" tests/latency/ICGx1_ASAP7_75t_L.sv "$out/clock_gates.v" macros/fakeregfile_64x64.sv macros/fakeram7_64x256.sv \
   $netlists tests/scan/scan_shift_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build"; }
 
 # the macros take scan data on their ports during shift, so their

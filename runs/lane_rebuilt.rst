@@ -11,7 +11,9 @@ written from this routed database. ``signoff run -j 4 signoff/pce_lane.toml
                u_position_cache.u_corner1_odd (71.68, 57.312)
 
 VDD passed. The miss stands in ``signoff/pending``. The record check had no
-reference before this run, which wrote ``runs/signoff.csv``.
+reference before this run, which wrote ``runs/signoff.csv``. A second whole
+run on the same layout, with the miss listed, gave SIGNOFF OPEN: 27 checks
+pass, record among them, and ir is open.
 
 ========================  ============================  ============================
 Figure                    First whole run (e7647af)     This run (b937ebd)

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow, named by the commit it was made from. WNS,
 TNS and hold are at the slow corner (SS, 0.63 V, 100 C) in mode ``func``,
 with placement parasitics and ideal clocks, from ``build/LEVEL/reports``,
-except the routed lane, whose figures are signoff's on extracted
-parasitics. Hold at FF is given separately.
+except routed rows, whose figures are signoff's on extracted parasitics
+(the lane of e7647af: sta on the flow's own SPEF). Hold at FF is given
+separately.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,39 @@ parasitics. Hold at FF is given separately.
      - Placed area (um2)
      - Die (um)
      - Record
+   * - ``pce_top``
+     - d752516
+     - routed, GDS, whole sign-off run
+     - -31.4
+     - -2,159
+     - +16.9 / -1.3
+     - 0
+     - 309 (M4.W.3, in a lane)
+     - 10,035 (cells after routing)
+     - 233.23 x 356.13
+     - `Top routed to GDS <top_routed.rst>`_
+   * - ``pce_lane``
+     - b937ebd
+     - routed, GDS, whole sign-off run
+     - +58.3
+     - 0
+     - +26.6 / +8.7
+     - 0
+     - 0
+     - utilization 64.0%
+     - 76.95 x 114.84
+     - `Lane rebuilt with routed hand-off views <lane_rebuilt.rst>`_
+   * - ``pce_lane``
+     - e7647af
+     - routed, GDS, whole sign-off run
+     - +58.4
+     - 0
+     - +16.0 / +2.4
+     - 0
+     - 0
+     - utilization 63.5%
+     - 76.95 x 114.84
+     - `Lane's first whole sign-off run <lane_first_signoff.rst>`_
    * - ``pce_lane``
      - c4a0d96
      - routed, GDS
@@ -55,7 +89,7 @@ parasitics. Hold at FF is given separately.
      - 233.23 x 356.13
      - `First placement of both levels <first_placement.rst>`_
    * - ``pce_top``
-     - the commit of its record
+     - 74ba5a2
      - synthesis only
      - not timed
      - not timed

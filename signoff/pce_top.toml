@@ -34,3 +34,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
+
+# fixed fields of the AXI write address channel, as the interface
+# specification states them: one ID, 64-byte beats, INCR bursts of at most
+# 16 beats, addresses on 64-byte lines
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "the specification fixes these bits: awid 0, awsize 6, awburst INCR, awaddr on 64-byte lines, awlen at most 15"

@@ -256,6 +256,8 @@ foreach inst [$block getInsts] {
         lappend tree_buffers [$inst getName]
     }
 }
+# supply pins first, since global_connect passes over dont_touch cells
+global_connect
 detailed_placement
 foreach name $tree_buffers {
     [$block findInst $name] setPlacementStatus FIRM

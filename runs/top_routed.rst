@@ -45,7 +45,8 @@ levels are open (the lane's run is OPEN), and seven fail::
 
 The constant outputs are the AXI address channel's fixed fields, which the
 specification fixes; they are now listed under ``[[allow]]`` with that
-reason, after this run, which has not been repeated. The drc markers lie
+reason, after this run; ``signoff run --only structure`` on the same
+layout then passed (7 of 7 items). The drc markers lie
 inside ``u_lane2`` at a register file, where the lane's new M5 straps meet
 its M4 supply bars. The lane's own run drew 36 of its 96 windows and met
 none of them. Every other miss stands in ``signoff/pending``. The run took

@@ -13,6 +13,8 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/11_conge
 
 # repair on routed wires
 # ASAP7 has no antenna rules, so no antenna repair follows.
+# as after the tree, setup is repaired with scan_en held low, and slew,
+# capacitance and hold with it free.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -21,12 +23,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repair_timing.rpt
-set_case_analysis 0 [get_ports scan_en]
 
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -277,21 +277,28 @@ puts $handle "tree_buffers [llength $tree_buffers]"
 close $handle
 
 # repair
-# scan_en is left free so that the scan links between neighbouring flops
-# get their hold buffers with the functional paths.
+# setup is repaired in mode func with scan_en held low, so that the
+# scan-enable fanout, which is timed in mode shift at 100 MHz, does not crowd
+# out the functional endpoints. Slew, capacitance and hold are repaired with
+# scan_en free, so that the scan links get their hold buffers with the
+# functional paths.
 estimate_parasitics -placement
 set_dont_use $dont_use
 unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 
 # hold
-# as in the lane, the HB delay cells are let in for this step only.
+# the kit's HB delay cells, barred with the other fractional drives, are let
+# in for this step only. Most hold buffers sit on the scan links, and an HB
+# cell gives more delay for its area than BUFx2.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary]
 unset_dont_use $delay_cells
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose

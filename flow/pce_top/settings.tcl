@@ -35,9 +35,11 @@ set min_clock_layer M4
 # placement
 set place_density 0.55
 
-# repair works on the worst tenth of the failing endpoints only, which
-# bounds its run time while the spine still misses the clock.
-set repair_tns 10
+# setup repair
+# the whole failing tail is repaired. The last run repaired only the worst
+# tenth, which the scan-enable endpoints filled while repair ran with
+# scan_en free.
+set repair_tns 100
 
 # hold repair margin, ps
 set hold_margin 10

@@ -52,16 +52,23 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 }
 
 # spine interface
-# every lane port is registered on both sides. Of the 913 ps left after
-# setup uncertainty, the spine side of a path spends a clock-to-output and
-# up to 200 um of buffered wire between the spine registers and the lane
-# pins, about 300 ps at SS. The lane side is a short hop between the pin
-# and its edge register. The top therefore takes 60% of the period
-# (566 ps) in each direction and the lane keeps 347 ps. In shift every port
-# takes 40% of the period.
+# every lane input is registered at the lane's edge, and every spine-bound
+# output leaves a register at the lane's edge. Of the 913 ps left after
+# setup uncertainty, the spine side of an input path spends a clock-to-output
+# and up to 200 um of buffered wire, about 300 ps at SS, so the top takes
+# 60% of the period (566 ps) and the lane keeps 347 ps. The results are not
+# registered on the spine side: an empty result FIFO passes them straight to
+# the prefix sum's selection and compaction, which the latency of 17 cycles
+# needs. The top therefore takes 700 ps on res_valid, res_token, res_keep,
+# res_untested and res_index, and the lane 213 ps, which covers its edge
+# register's clock-to-output and the output buffer (192 ps at SS in the
+# first routed lane). In shift every port takes 40% of the period.
 set budget [dict get {func 566 shift 4000} $mode]
+set result_budget [dict get {func 700 shift 4000} $mode]
+set results [matching ports {res_valid res_token res_keep res_untested res_index*}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -max $result_budget $results
 set_output_delay {*}$outside -min 0 [all_outputs]

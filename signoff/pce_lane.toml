@@ -24,12 +24,21 @@ name = "shift"
 sdc = ["constraints/pce_lane.sdc"]
 
 # per-partition port budgets, derived in constraints/pce_lane.sdc from the
-# top's register-to-register paths across the channel
+# top's paths across the channel
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# the results pass the spine's empty result FIFOs into the prefix sum. The
+# entry binds outputs only, so res_credit keeps the budget above.
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -25,14 +25,11 @@ module pce_prefix_sum
 
   logic [1:0] turn;
   logic space;
-  logic [LANES-1:0] valid;
-  logic [LANES-1:0] token;
-  logic [LANES-1:0] keep;
-  logic [LANES-1:0] untested;
-  logic [LANES-1:0] take;
-  logic [LANES-1:0] survive;
-  logic [LANES-1:0] select [LANES];
+  logic [LANES-1:0] pass;
+  logic [LANES-1:0] take_from [LANES];
+  logic [LANES-1:0] source_from [LANES][LANES];
   logic [LANES-1:0] source [LANES];
+  logic [LANES-1:0] survive;
   logic [2:0] taken;
   logic [2:0] read_count;
   logic [2:0] kept_count;
@@ -47,61 +44,34 @@ module pce_prefix_sum
   logic [31:0] prior_untested;
 
   assign space = !group_valid || group_accept;
+  assign pass = head_valid & ~head_token;
 
-  // heads in service order, from the lane after the last one taken
+  // take and rank for every value of turn, straight from the lane-ordered
+  // heads. The registered turn then picks one result at the end, so that the
+  // heads pass no rotation on their way to the compaction selects.
   always_comb begin
-    for (int step = 0; step < LANES; step++) begin
-      logic [1:0] lane;
-      lane = turn + 2'(step);
-      valid[step] = head_valid[lane];
-      token[step] = head_token[lane];
-      keep[step] = head_keep[lane];
-      untested[step] = head_untested[lane];
-    end
-  end
-
-  // take in strict order, up to the first missing head or a token
-  always_comb begin
-    logic open;
-    open = space;
-    for (int step = 0; step < LANES; step++) begin
-      open = open && valid[step];
-      take[step] = open;
-      open = open && !token[step];
-    end
-  end
-
-  assign survive = take & keep & ~token;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      pop[lane] = take[2'(lane) - turn];
-    end
-  end
-
-  // slot j takes the survivor with j survivors ahead of it
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
+    for (int first = 0; first < LANES; first++) begin
+      logic open;
+      logic [2:0] ahead;
+      open = 1'b1;
+      ahead = '0;
       for (int step = 0; step < LANES; step++) begin
-        logic [2:0] ahead;
-        ahead = '0;
-        for (int earlier = 0; earlier < step; earlier++) begin
-          ahead = ahead + 3'(survive[earlier]);
+        logic [1:0] lane;
+        lane = 2'(first) + 2'(step);
+        take_from[first][lane] = open && head_valid[lane];
+        open = open && pass[lane];
+        for (int slot = 0; slot < LANES; slot++) begin
+          source_from[first][slot][lane] = open && head_keep[lane] && ahead == 3'(slot);
         end
-        select[slot][step] = survive[step] && ahead == 3'(slot);
+        ahead = ahead + 3'(head_keep[lane]);
       end
     end
   end
 
-  // the indices are taken from the lanes' heads directly, so that they pass
-  // one and-or and not a rotation as well
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        source[slot][lane] = select[slot][2'(lane) - turn];
-      end
-    end
-  end
+  // space is left out of the selects, because group_index only loads with it
+  assign pop = take_from[turn] & {LANES{space}};
+  assign source = source_from[turn];
+  assign survive = pop & head_keep & ~head_token;
 
   always_comb begin
     compacted = '0;
@@ -120,14 +90,12 @@ module pce_prefix_sum
     untested_count = '0;
     token_taken = 1'b0;
     token_count = '0;
-    for (int step = 0; step < LANES; step++) begin
-      taken = taken + 3'(take[step]);
-      read_count = read_count + 3'(take[step] && !token[step]);
-      kept_count = kept_count + 3'(survive[step]);
-      untested_count = untested_count + 3'(survive[step] && untested[step]);
-      token_taken = token_taken || (take[step] && token[step]);
-    end
     for (int lane = 0; lane < LANES; lane++) begin
+      taken = taken + 3'(pop[lane]);
+      read_count = read_count + 3'(pop[lane] && !head_token[lane]);
+      kept_count = kept_count + 3'(survive[lane]);
+      untested_count = untested_count + 3'(survive[lane] && head_untested[lane]);
+      token_taken = token_taken || (pop[lane] && head_token[lane]);
       token_count = token_count | (head_index[lane*96 +: 32] & {32{pop[lane] && head_token[lane]}});
     end
   end

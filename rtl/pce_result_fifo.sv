@@ -27,6 +27,8 @@ module pce_result_fifo
   logic [RESULT_FIFO_DEPTH-1:0] read_select;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_held;
+  logic [COUNT_BITS-1:0] count_popped;
   logic empty;
   logic push;
   logic drain;
@@ -78,13 +80,16 @@ module pce_result_fifo
     end
   end
 
+  // the count for either value of pop is formed first, and pop, which comes
+  // late from the prefix sum, only picks one of them
+  assign count_held = res_valid ? count + 1'b1 : count;
+  assign count_popped = res_valid || empty ? count : count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (push && !drain) begin
-      count <= count + 1'b1;
-    end else if (drain && !push) begin
-      count <= count - 1'b1;
+    end else begin
+      count <= pop ? count_popped : count_held;
     end
   end
 

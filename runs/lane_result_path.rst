@@ -1,7 +1,7 @@
 Lane result path through the prefix sum
 =======================================
 
-Flat timing of the routed top of commit 9188ce5 (slow corner, mode ``func``,
+Flat timing of the routed top (flow of commit d752516; slow corner, mode ``func``,
 extracted parasitics) failed on the path from the lanes' result registers to
 the survivor bus::
 

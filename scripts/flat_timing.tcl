@@ -22,9 +22,12 @@ if {$unclocked && $mode eq "func"} {
 # registers and macros on each side of the lane boundary
 set spine {}
 set inside {}
+# clock gates are endpoints too, since their enables are timed against the
+# clock like a register's data
 set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakere*"]
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 set seen {}
-foreach cell [concat [all_registers -cells] $macros] {
+foreach cell [concat [all_registers -cells] $macros $gates] {
     set name [get_full_name $cell]
     if {[dict exists $seen $name]} {
         continue

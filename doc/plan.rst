@@ -113,7 +113,10 @@ past the last vertex written), the last accepted pair, a valid bit for each of
 the 128 slots, the stream-closed flag and the draw tag. A new stream clears
 every valid bit and sets ``N`` to 0. Accepting pair ``q`` clears the valid
 bits of the pairs skipped since the last one, sets the bits of the beat's
-valid vertices and sets ``N`` to ``2q + 2``.
+valid vertices and sets ``N`` to ``2q + 2``. The pipe also keeps the pair
+index 64 past the end (``N / 2 + 64``), so that a gap of a whole window or
+more is found by one comparison and no subtraction lies in front of the
+valid bits.
 
 ``vtx_ready`` is raised only when the beat it will let in can be accepted in
 the next cycle, so the port register never holds a beat that the throttle or

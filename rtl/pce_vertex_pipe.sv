@@ -105,6 +105,8 @@ module pce_vertex_pipe (
   // acceptance and throttle
   logic new_stream;
   logic [1:0] stream_seq;
+  logic has_vertex;
+  logic below_end;
   logic ignored;
   logic new_vertex;
   logic released;
@@ -113,8 +115,10 @@ module pce_vertex_pipe (
 
   assign new_stream = window_closed;
   assign stream_seq = new_stream ? window_seq + 2'd1 : window_seq;
-  assign ignored = ~new_stream & ({1'b0, pair} < window_pair_end);
-  assign new_vertex = (even_valid | odd_valid) & ~ignored;
+  assign has_vertex = even_valid | odd_valid;
+  assign below_end = {1'b0, pair} < window_pair_end;
+  assign ignored = ~new_stream & below_end;
+  assign new_vertex = has_vertex & ~ignored;
   assign released = (token_seq == window_seq) | (token_seq == window_seq + 2'd1);
   assign unlimited = (token_seq == stream_seq) | (token_seq == stream_seq + 2'd1);
 
@@ -144,41 +148,54 @@ module pce_vertex_pipe (
   assign accept = head_valid & (~new_stream | released) & (~new_vertex | unlimited | within_reach);
 
   // acceptance of a beat taken now, from the look-ahead and release of the next cycle
+  // it is worked out for a held and for an accepted head, and accept picks one at the end,
+  // because accept arrives late from the window compares
   logic [30:0] next_pair;
   logic next_has_vertex;
-  logic next_closed;
-  logic [1:0] next_window;
-  logic [1:0] next_stream;
-  logic [31:0] next_limit;
-  logic next_released;
-  logic next_unlimited;
+  logic next_near_reach;
+  logic next_near_start;
+  logic [1:0] allowed_after;
 
   assign next_pair = vtx_data[140:110];
   assign next_has_vertex = vtx_data[141] | vtx_data[142];
-  assign next_closed = accept ? last_beat : window_closed;
-  assign next_window = accept ? stream_seq : window_seq;
-  assign next_stream = next_closed ? next_window + 2'd1 : next_window;
-  assign next_limit = (reach_tag == next_stream[0]) ? {1'b0, reach_high} + AHEAD_PAIRS : AHEAD_PAIRS;
-  assign next_released = (token_seq == next_window) | (token_seq == next_window + 2'd1);
-  assign next_unlimited = (token_seq == next_stream) | (token_seq == next_stream + 2'd1);
+  assign next_near_reach = {1'b0, next_pair} <= {1'b0, reach_high} + AHEAD_PAIRS;
+  assign next_near_start = {1'b0, next_pair} <= AHEAD_PAIRS;
 
   always_comb begin
-    if (next_closed && !next_released) begin
-      next_allowed = 1'b0;
-    end else begin
-      next_allowed = ~next_has_vertex | next_unlimited | ({1'b0, next_pair} <= next_limit);
+    for (int taken = 0; taken < 2; taken++) begin
+      logic next_closed;
+      logic [1:0] next_window;
+      logic [1:0] next_stream;
+      logic next_released;
+      logic next_unlimited;
+      logic next_within;
+      next_closed = (taken == 1) ? last_beat : window_closed;
+      next_window = (taken == 1) ? stream_seq : window_seq;
+      next_stream = next_closed ? next_window + 2'd1 : next_window;
+      next_released = (token_seq == next_window) | (token_seq == next_window + 2'd1);
+      next_unlimited = (token_seq == next_stream) | (token_seq == next_stream + 2'd1);
+      next_within = (reach_tag == next_stream[0]) ? next_near_reach : next_near_start;
+      if (next_closed && !next_released) begin
+        allowed_after[taken] = 1'b0;
+      end else begin
+        allowed_after[taken] = ~next_has_vertex | next_unlimited | next_within;
+      end
     end
   end
 
+  assign next_allowed = accept ? allowed_after[1] : allowed_after[0];
+
   // pairs skipped since the last accepted one
-  logic [31:0] gap;
+  // window_far_end holds window_pair_end + 64, so that a wide gap is found by comparing with a
+  // register, since a subtraction there was too slow in front of the window update. a pair
+  // below the end is ignored and skips nothing, so it needs no test here
+  logic [31:0] window_far_end;
   logic gap_wide;
   logic [5:0] gap_start;
   logic [5:0] gap_stop;
   logic [63:0] skipped;
 
-  assign gap = {1'b0, pair} - window_pair_end;
-  assign gap_wide = gap > 32'd63;
+  assign gap_wide = {1'b0, pair} >= window_far_end;
   assign gap_start = window_pair_end[5:0];
   assign gap_stop = pair[5:0];
 
@@ -198,6 +215,24 @@ module pce_vertex_pipe (
     end
   end
 
+  // window bits as if the pair were taken
+  // ignored comes late from the end compare, so it only decides at the register whether they
+  // are written
+  logic [127:0] window_taken;
+
+  always_comb begin
+    window_taken = window_valid;
+    for (int s = 0; s < 64; s++) begin
+      if (has_vertex && pair[5:0] == 6'(s)) begin
+        window_taken[2*s] = even_valid;
+        window_taken[2*s+1] = odd_valid;
+      end else if ((new_stream || has_vertex) && skipped[s]) begin
+        window_taken[2*s] = 1'b0;
+        window_taken[2*s+1] = 1'b0;
+      end
+    end
+  end
+
   // vertex window
   logic window_clk;
 
@@ -213,23 +248,20 @@ module pce_vertex_pipe (
       window_closed <= 1'b1;
       window_seq <= 2'd3;
       window_pair_end <= '0;
+      window_far_end <= 32'd64;
       window_valid <= '0;
     end else begin
       window_closed <= last_beat;
       window_seq <= stream_seq;
       if (new_vertex) begin
         window_pair_end <= {1'b0, pair} + 32'd1;
+        window_far_end <= {1'b0, pair} + 32'd65;
       end else if (new_stream) begin
         window_pair_end <= '0;
+        window_far_end <= 32'd64;
       end
-      for (int s = 0; s < 64; s++) begin
-        if (new_vertex && pair[5:0] == 6'(s)) begin
-          window_valid[2*s] <= even_valid;
-          window_valid[2*s+1] <= odd_valid;
-        end else if ((new_stream || new_vertex) && skipped[s]) begin
-          window_valid[2*s] <= 1'b0;
-          window_valid[2*s+1] <= 1'b0;
-        end
+      if (!ignored) begin
+        window_valid <= window_taken;
       end
     end
   end

@@ -23,6 +23,17 @@ separately.
      - Die (um)
      - Record
    * - ``pce_top``
+     - be7f24c with the vertex pipe change
+     - synthesis only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 13,322 synthesised (50,213 cells)
+     - none
+     - `Vertex window update off the gap subtraction <vertex_window_path.rst>`_
+   * - ``pce_top``
      - d752516
      - routed, GDS, whole sign-off run
      - -31.4

@@ -131,6 +131,10 @@ $(STAMPS)/extract.hash: $(BUILD)/14_final.odb flow/extract.tcl flow/platform.tcl
 $(BUILD)/$(DESIGN).spef: $(STAMPS)/extract.hash
 	$(call run,$(OPENROAD) flow/extract.tcl)
 
+# the top's abstract carries the bump points as ports
+ifeq ($(DESIGN),pce_top)
+$(STAMPS)/views.hash: signoff/pce_top.bumps.toml
+endif
 $(STAMPS)/views.hash: $(BUILD)/14_final.odb $(BUILD)/$(DESIGN).spef $(call script,views) $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/$(DESIGN)_%.lib: $(STAMPS)/views.hash
@@ -219,21 +223,47 @@ $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/$(DESIGN)_final.gds flow/route_image.py
 check: $(LANE)/8_detail.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+# the lane's committed views, which CI and the top's early check read in
+# place of a routed lane. The whole sign-off run of the lane holds them
+# equal to the views built from its routed database.
+LANE_VIEWS := views/pce_lane
+LANE_VIEW_FILES := pce_lane.lef pce_lane_slow.lib pce_lane_typical.lib pce_lane_fast.lib
+.PHONY: lane_views
+lane_views:
+	$(MAKE) --no-print-directory DESIGN=pce_lane views
+	mkdir -p $(LANE_VIEWS)
+	cp $(addprefix $(LANE)/,$(LANE_VIEW_FILES)) $(LANE_VIEWS)/
+
+# a CI step, with its time in build/ci/steps.txt
+define ci_step
+	@start=$$(date +%s); $(2); status=$$?; \
+		printf '%-14s %5d s\n' $(1) $$(( $$(date +%s) - start )) >> $(CI)/steps.txt; exit $$status
+endef
+
 # the landing checks: model, testbench with coverage and mutants, latency,
-# reset, the lane routed with its hand-off views and held to its floorplan,
-# and both levels' constraints before routing
+# reset, the lane placed and held to its floorplan, and both levels'
+# constraints before routing. The top's early check reads the lane's
+# committed views, so that CI routes nothing.
+# The floorplan check reads the legalized placement, because globally
+# placed cells still lie in the macro halos (337 of them).
 SIGNOFF = signoff run -j $(NUM_CORES)
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI := build/ci
 ci:
-	python3 -m unittest discover -s tests/model
-	$(SIGNOFF) signoff/pce_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane_function
-	$(SIGNOFF) signoff/pce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
-	tests/latency/run.sh build/ci/latency
-	tests/reset/run.sh build/ci/reset
-	$(MAKE) DESIGN=pce_lane place views check
-	$(SIGNOFF) signoff/pce_lane.toml --early build/pce_lane/8_detail.odb --out build/ci/lane_early
-	$(MAKE) DESIGN=pce_top synth
-	$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v --out build/ci/top_early
-	@echo "ci: 9 passed, 0 failed"
+	@mkdir -p $(CI)
+	@rm -f $(CI)/steps.txt
+	$(call ci_step,model,python3 -m unittest discover -s tests/model)
+	$(call ci_step,lane_function,$(SIGNOFF) signoff/pce_lane.toml --only $(FUNCTION_CHECKS) --out $(CI)/lane_function)
+	$(call ci_step,top_function,$(SIGNOFF) signoff/pce_top.toml --only $(FUNCTION_CHECKS) --out $(CI)/top_function)
+	$(call ci_step,latency,tests/latency/run.sh $(CI)/latency)
+	$(call ci_step,reset,tests/reset/run.sh $(CI)/reset)
+	$(call ci_step,lane_place,$(MAKE) --no-print-directory DESIGN=pce_lane place)
+	$(call ci_step,lane_early,$(SIGNOFF) signoff/pce_lane.toml --early $(LANE)/7_place.odb --out $(CI)/lane_early)
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory check)
+	$(call ci_step,top_synth,$(MAKE) --no-print-directory DESIGN=pce_top synth)
+	$(call ci_step,top_early,$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v -D lane_views=$(LANE_VIEWS) --out $(CI)/top_early)
+	@cat $(CI)/steps.txt
+	@echo "ci: 10 passed, 0 failed"
 
 # the project's own sign-off scripts on the final layouts, one sta session
 # a mode and corner; every session runs even where one fails
@@ -241,6 +271,7 @@ STA = sta -no_init -no_splash -threads 1 -exit
 SESSIONS := func_slow func_fast shift_slow shift_fast
 session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*))
 .PHONY: own_checks cell_shares flat_timing clock_check lane_clock_check clock_table
+TOP_REPORTS := build/pce_top/reports
 
 own_checks:
 	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check scan_shift reset_sim latency; status=$$?; \
@@ -267,6 +298,19 @@ flat_timing: $(addprefix flat_timing_,$(SESSIONS))
 flat_timing_%:
 	env LEVEL=pce_top $(session_env) $(STA) scripts/flat_timing.tcl
 
+# the lane's port budgets against flat timing, and their table
+PORT_TABLE_RULE := ======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
+.PHONY: port_budgets
+port_budgets: $(addprefix port_budgets_,$(SESSIONS))
+	{ echo "$(PORT_TABLE_RULE)"; \
+	  echo "group                   dir     mode    corner  pins   budget  budget  setup     setup     setup     hold      hold      hold"; \
+	  echo "                                                       spine   lane    spine     lane      flat      spine     lane      flat"; \
+	  echo "$(PORT_TABLE_RULE)"; \
+	  cat $(foreach session,$(SESSIONS),$(TOP_REPORTS)/port_budgets_$(session).rst); \
+	  echo "$(PORT_TABLE_RULE)"; } > $(TOP_REPORTS)/port_budgets.rst
+port_budgets_%:
+	env LEVEL=pce_top $(session_env) $(STA) scripts/port_budgets.tcl
+
 clock_check: $(addprefix clock_check_,$(SESSIONS))
 clock_check_%:
 	env LEVEL=pce_top $(session_env) $(STA) scripts/clock_check.tcl
@@ -276,7 +320,6 @@ lane_clock_check_%:
 	env LEVEL=pce_lane $(session_env) $(STA) scripts/clock_check.tcl
 
 # arrival and insertion per tap at both corners
-TOP_REPORTS := build/pce_top/reports
 clock_table:
 	{ echo "=========  ======  ======  ======  ======  ======  ======"; \
 	  echo "branch     corner     tap   flops     min    mean     max"; \

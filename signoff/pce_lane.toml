@@ -50,6 +50,15 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# committed hand-off views, which CI and the top's early check read
+[[rebuilt]]
+committed = "views/pce_lane/*.lef"
+built = "build/pce_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/pce_lane/*.lib"
+built = "build/pce_lane/*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,9 @@ include = ["signoff/pce_top.limits.toml", "signoff/pce_top.bumps.toml"]
 design = "designs/pce_top.json"
 patience = 4
 
+[vars]
+lane_views = "build/pce_lane"
+
 [files]
 synth = "build/pce_top/1_synth.v"
 odb = "build/pce_top/14_final.odb"
@@ -15,11 +18,14 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
+# the lane's views as built from its routed database. CI's early check
+# reads the committed copies instead (-D lane_views=views/pce_lane), which
+# the lane's whole run holds equal to these.
 [[macro]]
 name = "pce_lane"
-lef = "build/pce_lane/pce_lane.lef"
+lef = "$lane_views/pce_lane.lef"
 gds = "build/pce_lane/pce_lane_final.gds"
-lib = { slow = "build/pce_lane/pce_lane_slow.lib", typical = "build/pce_lane/pce_lane_typical.lib", fast = "build/pce_lane/pce_lane_fast.lib" }
+lib = { slow = "$lane_views/pce_lane_slow.lib", typical = "$lane_views/pce_lane_typical.lib", fast = "$lane_views/pce_lane_fast.lib" }
 
 [[mode]]
 name = "func"

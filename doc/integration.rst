@@ -1,0 +1,287 @@
+Pignut-PCE integration notes
+============================
+
+Pignut-PCE is delivered as one hard macro, ``pce_top``, a die of 233.226 x
+356.13 um in ASAP7 that holds the spine, the staging strip and four
+placements of the hardened lane ``pce_lane``. The GPU carries two engines,
+one for each geometry front end, so the macro is placed twice. Each copy has
+its own ports, clock pin, reset and bump points, and the two share nothing
+inside the engine. What is seen at the ports, the reset behaviour and the
+order of transfers are given in the Pignut-PCE interface specification,
+sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
+repeated here.
+
+The design is not signed off. The open items are listed under `Known
+limits`_.
+
+
+Placement
+---------
+
+The engine uses every routing layer from M1 to M7 for its own signals and
+clock, and M8 and M9 for its supply, over the whole die. The GPU therefore
+routes nothing over a placed copy. Signal pins lie on the south and north
+edges of the die, above the spine, on M5 and M7.
+
+=========================  =====  ===========================================
+Pins                       Edge   Position, from the die's west edge
+=========================  =====  ===========================================
+``idx_*``                  south  81 to 115 um
+``clk``                    south  116.6 um
+``vtx_*``                  south  118 to 144 um
+``rst_n``, ``scan_*``      south  144 to 152 um
+``axi_*``                  north  81 to 149 um, above the staging strip's
+                                  central column
+``done_*``                 north  149 to 152 um
+=========================  =====  ===========================================
+
+The abstract declares no symmetry, so each copy is placed as written (R0,
+north). The index and vertex sources should sit south of the engine and the
+L2 fabric port north of it, since the port budgets below assume a short
+channel on the vertex side and a long one on the index side.
+
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. It runs at 1.06 GHz (943 ps) in mode ``func`` and
+at 100 MHz (10 ns) in mode ``shift``. It enters at the south pin and climbs a
+trunk to the root at the centre of the spine, so the engine's insertion delay
+is part of its timing views. The GPU's clock tree should reach the two
+copies' ``clk`` pins with the skew that its own budget allows, and the port
+budgets below count from the mean clock arrival at the engine's registers.
+
+``rst_n`` is active low and synchronous to ``clk``. The GPU must hold it low
+for at least 8 cycles and assert it together with the reset of the AXI
+fabric port and of the index and vertex sources of the same copy, as the
+interface specification requires in section "Reset". The two copies may be
+reset apart. Inside, ``rst_n`` is registered once for the spine and once
+more for the lanes.
+
+
+Timing constraints
+------------------
+
+``constraints/pce_top.sdc`` is the engine's SDC for both modes, chosen by the
+variable ``SIGNOFF_MODE`` (``func`` or ``shift``). It is in ps and fF. In both
+modes it sets setup uncertainty 30 ps and hold uncertainty 8 ps, 5% derates
+early and late on cells and nets, 10% on the staging RAMs, whose model is
+typical only, and a clock-path slew limit of 60 ps. ``scan_en`` is held by
+case analysis, at 0 in ``func`` and at 1 in ``shift``.
+
+Every port is registered at the boundary. The SDC assumes the following of
+the GPU side at each port, counted from the mean clock arrival at the
+engine's registers (``at_mean_arrival``), with minimum input and output
+delays of 0, a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each
+output.
+
+=========================  ======================  =====================
+Ports                      ``func``, in and out    ``shift``, in and out
+=========================  ======================  =====================
+``idx_*``                  510 ps                  4,000 ps
+``vtx_*``                  380 ps                  4,000 ps
+``axi_*``                  470 ps                  4,000 ps
+all other ports            377 ps (40%)            4,000 ps (40%)
+=========================  ======================  =====================
+
+The other ports are ``rst_n``, ``scan_*`` and ``done_*``.
+
+The index stream has the longest budget because the front end sits across
+the die, and the vertex port the shortest because the viewport stage is
+adjacent. The hand-off SDC, ``build/pce_top/pce_top.sdc``, is the mode
+``func`` constraint as written out after the clock tree, with the reference
+pins resolved.
+
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``, both on at all times. Each is a pin of
+the abstract on two layers:
+
+=====  ==========  ======  =======  ====================================
+Layer  Direction   Width   Pitch    Straps
+=====  ==========  ======  =======  ====================================
+M9     vertical    1.6 um  21.6 um  11 a net, over the die's height
+M8     horizontal  1.6 um  21.6 um  16 of VDD and 17 of VSS, over its
+                                    width
+=====  ==========  ======  =======  ====================================
+
+The engine is fed from a bump grid on M9. Its feed points, one on every M9
+strap of each rail every 34.56 um along it (110 a rail), are listed in
+``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl`` from the
+power grid, and appear in the abstract as ``CLASS BUMP`` ports of ``VDD`` and
+``VSS``, each a square of the strap's width. The GPU's bumps must land on
+these points in both copies, since the engine's static IR figure was
+computed with its supply applied there and nowhere else.
+
+The specification allows a static IR drop of 3% on each rail in all. It is
+shared between the levels because their drops add: 0.5% inside the lane and
+2.5% in the top, over and above the drop outside the engine's bump points.
+
+==============  =====  ===========================  ========================
+Level           Share  Measured drop                Run
+==============  =====  ===========================  ========================
+``pce_lane``    0.5%   @FIGURE:lane_ir_drop_pct@    @FIGURE:lane_ir_run@
+``pce_top``     2.5%   @FIGURE:top_ir_drop_pct@     @FIGURE:top_ir_run@
+==============  =====  ===========================  ========================
+
+Power on the testbench's sustained workload, at TT, is given in the
+implementation plan, section "Power by level".
+
+
+Views
+-----
+
+``make DESIGN=pce_top final views`` writes the engine's hand-off views into
+``build/pce_top/``. Each timing view is written in a session that holds its
+corner alone, from the SDC without the input driver and without derates,
+which the GPU applies to the whole model. Each LEF and Liberty view begins
+with a comment line naming its generator.
+
+==========================  ===============================================
+File                        Contents
+==========================  ===============================================
+``pce_top_final.gds``       layout, with the lanes' GDS merged in
+``pce_top.lef``             abstract: pins, obstructions on M1 to M9, supply
+                            pins on M8 and M9 with the bump ports
+``pce_top_slow.lib``        timing model at SS (0.63 V, 100 C)
+``pce_top_typical.lib``     timing model at TT
+``pce_top_fast.lib``        timing model at FF
+``14_final.v``              final netlist, lanes as instances of
+                            ``pce_lane``
+``pce_top.spef``            parasitics of the top, one set for every corner
+``pce_top.sdc``             constraints of mode ``func``
+==========================  ===============================================
+
+A flat netlist needs the lane's views too, which ``make DESIGN=pce_lane
+final views`` writes into ``build/pce_lane/`` under the same names. Copies of
+the lane's LEF and Liberty are committed in ``views/pce_lane/`` (``make
+lane_views``), so that CI can check the top's constraints without routing
+the lane. The lane's whole sign-off run holds them equal to the views built
+from its routed database.
+
+The Liberty views carry no supply pins, and the timing models leave out the
+paths inside the engine, so the GPU's own timing of a copy covers only its
+ports. Flat timing across the engine is done in this project
+(``make flat_timing``).
+
+
+Scan
+----
+
+The engine has 20 scan chains, stitched by location in the layout. Chains 0
+to 3 are in the spine and chains 4 to 19 in the lanes, four a lane (lane
+``k`` holds chains 4 + 4k to 7 + 4k). ``scan_en`` high selects shift, which
+runs at up to 100 MHz. Every link inverts, since the kit's scan flop has only
+a QN output, so a chain of odd length returns the complement of what was
+shifted in.
+
+==================  ==========  =====================
+Chains              Flops each  Where
+==================  ==========  =====================
+0                   2,995       spine
+1 to 3              2,994       spine
+4 + 4k, 5 + 4k      1,118       lane ``k``
+6 + 4k, 7 + 4k      1,117       lane ``k``
+==================  ==========  =====================
+
+The lengths are those of the routed layout of commit d752516, read by
+``tests/scan/run.sh``, which flushed every chain of the final netlist of both
+levels and passed. Clock gates take ``scan_en`` on their test enable, so
+every flop shifts.
+
+
+Port budgets of the lane
+------------------------
+
+Every lane port is registered on both sides. In mode ``func`` the lane's SDC
+gives the spine 60% of the period (566 ps) in each direction, and the lane
+keeps the 347 ps left after setup uncertainty. In mode ``shift`` the spine
+takes 40% of the period. Minimum delays are 0 on both sides.
+
+=====================================  =====  ======  ======  ======  ======
+Group                                  Dir    Spine   Lane    Spine   Lane
+                                              func    func    shift   shift
+=====================================  =====  ======  ======  ======  ======
+index to lane (``tri_*``)              in     566     347     4,000   5,970
+vertex write broadcast (``vw_*``)      in     566     347     4,000   5,970
+results (``res_*``)                    out    566     347     4,000   5,970
+queue credits (``tri_credit``)         out    566     347     4,000   5,970
+result credits (``res_credit``)        in     566     347     4,000   5,970
+scan (``scan_en``, ``scan_in``)        in     566     347     4,000   5,970
+scan (``scan_out``)                    out    566     347     4,000   5,970
+reset (``rst_n``)                      in     566     347     4,000   5,970
+=====================================  =====  ======  ======  ======  ======
+
+Budgets are in ps. ``make port_budgets`` (``scripts/port_budgets.tcl``)
+times both levels' routed netlists and parasitics flat, one sta session a
+mode and corner. For each group of each lane it takes the worst path to every
+endpoint through the group's pins and splits it at the lane's port buffer.
+The spine's share of an input runs from the lane's mean clock arrival to the
+data at that buffer, and so does the lane's share of an output. The other
+side keeps the rest of the flat slack, and the lane's side carries the clock
+uncertainty. The table gives the worst share of each side, which may come
+from different paths, in ``build/pce_top/reports/port_budgets.rst``. The
+lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through wire and
+buffers alone, so their spine side also holds the top port's own budget
+(377 ps in ``func``, 4,000 ps in ``shift``).
+
+
+
+@FIGURE:port_budget_table@
+
+
+Clock tree of the top
+---------------------
+
+The top's tree is built by ``flow/pce_top/cts.tcl``, which finds its objects
+by query on every run, so the tree follows the floorplan. It takes the four
+lane instances off the clock net by their master, and the staging RAMs by
+being blocks. It reads the positions of the lanes' ``clk`` pins and the
+die's outline, and places its buffers from them.
+
+==========  ===========================================================
+Part        Built from
+==========  ===========================================================
+trunk       ``BUFx12f`` buffers every 50 um up the spine's centre line,
+            from the ``clk`` pin to the root
+root        midway between the lowest and highest lane ``clk`` pins, on
+            the die's centre line
+spine       a root buffer feeding the tree builder's tree of the spine's
+            flops (``BUFx4``, ``BUFx8``, ``BUFx12``, one every 30 um)
+H-tree      a root buffer feeding a bar east and west to a branch buffer
+            4 um inside each pair's pin edge, and a tap buffer beside each
+            lane's ``clk`` pin
+latency     ``BUFx12f`` delay buffers at the root on the spine branch or
+            the H-tree, until the mean arrivals at the spine's flops and at
+            the lanes' flops at SS are within half a buffer
+==========  ===========================================================
+
+The plan routes the trunk and H-tree on M7 and the reserved M6 tracks. The
+layout of commit d752516 has them on M4 and M5 (see `Known limits`_). The
+measured arrivals at each tap and the insertion at the flops, from ``make
+clock_check clock_table`` on the final layout, are:
+
+@FIGURE:clock_table@
+
+Tap spread at SS and FF: @FIGURE:tap_spread_slow_ps@ and
+@FIGURE:tap_spread_fast_ps@ ps (limit 15). Flop skew across both levels:
+@FIGURE:flop_skew_slow_ps@ and @FIGURE:flop_skew_fast_ps@ ps (limit 100).
+Largest insertion: @FIGURE:insertion_max_slow_ps@ ps at SS (limit 600).
+
+
+Known limits
+------------
+
+- The engine is not signed off. Setup is missed at SS in mode ``func`` and
+  hold at FF on one vertex-port input path in the layout of commit d752516.
+- The top's static IR drop has not been measured, because the clock tree's
+  own buffers in that layout have their supply pins on no net.
+- The trunk and H-tree are routed on M4 and M5, not on M7 and M6.
+- The Liberty views have no supply pins, and the LEF declares no symmetry.
+- The staging RAMs and the lanes' register files have typical views only,
+  so every figure that rests on them is an estimate, timed with a 10%
+  derate.
+- The abstract was read into OpenROAD and placed twice in a scratch block.
+  No GPU-level routing, timing or DRC has been run with it.

@@ -162,7 +162,7 @@ cts: $(BUILD)/10_cts.odb
 global_route: $(BUILD)/11_groute.odb
 route: $(BUILD)/12_route.odb
 fill: $(BUILD)/13_fill.odb
-final: $(BUILD)/$(DESIGN)_final.gds $(BUILD)/$(DESIGN)_routed.png
+final: $(BUILD)/$(DESIGN)_final.gds $(BUILD)/$(DESIGN)_routed.png $(REPORTS)/14_final_slow.txt $(REPORTS)/14_final_fast.txt
 
 # 9 scan chains
 $(STAMPS)/9_scan.hash: $(BUILD)/8_detail.odb $(call script,scan_stitch) $(COMMON) FORCE
@@ -172,7 +172,7 @@ $(BUILD)/9_scan.odb: $(STAMPS)/9_scan.hash
 
 # 10 clock tree, then setup and hold repair
 ifeq ($(DESIGN),pce_top)
-$(STAMPS)/10_cts.hash: $(LANE)/reports/clock_insertion.txt
+$(STAMPS)/10_cts.hash: $(LANE)/reports/clock_insertion.txt flow/pce_top/scan_enable.tcl
 endif
 $(STAMPS)/10_cts.hash: $(BUILD)/9_scan.odb $(call script,cts) flow/macro_clocks.tcl flow/stage_report.tcl $(COMMON) FORCE
 	$(stamp)
@@ -198,10 +198,16 @@ $(BUILD)/13_fill.odb: $(STAMPS)/13_fill.hash
 	$(call run,$(OPENROAD) $(call script,fill))
 
 # 14 final database, DEF, netlist and GDS
-$(STAMPS)/14_final.hash: $(BUILD)/13_fill.odb $(call script,final) flow/stage_report.tcl $(COMMON) FORCE
+$(STAMPS)/14_final.hash: $(BUILD)/13_fill.odb $(call script,final) $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/14_final.odb: $(STAMPS)/14_final.hash
 	$(call run,$(OPENROAD) $(call script,final))
+
+# routed timing, one session a corner
+$(STAMPS)/14_final_report.hash: $(BUILD)/14_final.odb flow/routed_report.tcl flow/stage_report.tcl $(COMMON) FORCE
+	$(stamp)
+$(REPORTS)/14_final_%.txt: $(STAMPS)/14_final_report.hash
+	$(call run,env CORNER=$* $(OPENROAD) flow/routed_report.tcl)
 
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 ifeq ($(DESIGN),pce_top)

@@ -422,7 +422,13 @@ Power
 The lane has M1 and M2 rails, M5 straps, and M6 straps between the reserved
 bands, which are its supply pins. Each register file draws about 3.6 mA
 (2.5 mW), so it has M5 straps of its own, 0.312 um wide, seven a net, tied to
-its M4 supply bars below and to the M6 straps above. The top has M1 and M2 rails, M5 and M6 straps in the spine and
+its M4 supply bars below and to the M6 straps above. A macro strap is carried
+past the macro's edge to the next M6 strap of its net when that strap lies
+inside the 2 um halo. The middle row of register files is then fed from four
+VSS straps instead of two, and the south row from four VDD straps instead of
+three. The register files have no layout, so their M4 supply bars are drawn
+as grid shapes too. Without them each V4 landing would stand alone in the
+GDS, 96 nm tall, which breaks the M4 width rule (M4.W.3). The top has M1 and M2 rails, M5 and M6 straps in the spine and
 the strip, M7 straps upright over the whole die, which cross the lanes' M6
 pins, and M8 and M9 straps over the whole die. The top is fed from bumps on
 M9 (``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): a bump
@@ -468,4 +474,18 @@ location after placement, four chains in each lane on its own
 ``scan_in[3:0]`` and four in the spine on the top's ``scan_in[3:0]``. The
 top's ``scan_in[19:4]`` and ``scan_out[19:4]`` pass to the lanes' chains.
 Each link inverts, since the scan flop has only QN. Hold on the scan links
-is repaired with ``scan_en`` free, with the functional paths.
+is repaired with ``scan_en`` free, with the functional paths. Setup is
+repaired with ``scan_en`` low, since it is static within a mode and its
+tree cannot meet a functional cycle.
+
+The top's ``scan_en`` reaches every scan flop, every clock gate's SE pin and
+the four lanes' ``scan_en`` pins through a buffer tree that the tree stage
+builds right after the clock tree and before repair. The placement buffers
+on the net are removed, and the sinks are split by location into leaf
+clusters of at most 24 pins within a half-perimeter of 40 um. Each upper
+level groups at most 6 buffers within a span that grows by 100 um a level,
+and one buffer at the centre of the last level hangs on the port buffer.
+Buffers sit at their cluster's centroid and are legalised, then upsized
+until every pin they drive sees at most 120 ps at SS on placement
+parasitics. They are dont_touch, so setup repair cannot remove them, while
+repair_design can still buffer their nets.

@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-source flow/stage_report.tcl
 open_stage 13_fill.odb
 
 foreach net {VDD VSS} {
@@ -14,4 +13,3 @@ write_def $results/14_final.def
 write_verilog $results/14_final.v
 
 extract_routed $reports/14_final.spef
-stage_report 14_final

@@ -14,10 +14,13 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/11_conge
 # repair on routed wires
 # ASAP7 has no antenna rules, so no antenna repair follows.
 # as after the tree, setup is repaired with scan_en held low, and slew,
-# capacitance and hold with it free.
+# capacitance and hold with it free. Slew is repaired to 80% of the limit,
+# since routed wires carried about a quarter more capacitance than the
+# global routes, which took eight long BUFx2 nets of the top from 313 to
+# 376 ps.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repair_design.rpt

@@ -3,9 +3,9 @@ proc stage_report {stage} {
     set handle [open $reports/$stage.txt w]
     set scan_enable [get_ports scan_en]
 
-    # slack in mode func at both corners
+    # slack in mode func at the loaded corners
     set_case_analysis 0 $scan_enable
-    foreach corner {slow fast} {
+    foreach corner [sta::scenes] {
         set scene [sta::find_scene $corner]
         foreach side {max min} name {setup hold} {
             puts $handle [format "%s_%s_wns_ps %.1f" $corner $name [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
@@ -15,7 +15,7 @@ proc stage_report {stage} {
 
     # hold of the scan links, which the case on scan_en hides
     unset_case_analysis $scan_enable
-    foreach corner {slow fast} {
+    foreach corner [sta::scenes] {
         set scene [sta::find_scene $corner]
         puts $handle [format "%s_hold_scan_free_wns_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }

@@ -882,6 +882,18 @@ module pce_tb;
     wait_idle();
     expect_untested(grid.draw_id, 0);
 
+    // stream ahead of its packet
+    // With the packet late, the draw has no triangle and pairs 0 to 8 pass on the look-ahead alone, one
+    // beat a cycle. The scoreboard checks vtx_ready behind each of them.
+    for (int size32 = 0; size32 < 2; size32++) begin
+      plan = new_plan(1'(size32), 2'd1, 1'b0);
+      fill_vertices(plan, 0, 40, 60000, 0, size32 ? 20 : 0);
+      add_local_triangles(plan, 0, 40, 24, 4, 0, 0);
+      plan.config_delay = 40;
+      queue_draw(plan);
+      wait_idle();
+    end
+
     // pair after a gap on read slots
     set_gaps(0, 0);
     for (int shift = 0; shift < 4; shift++) begin

@@ -32,6 +32,9 @@ module pce_tb_scoreboard
   bit           index_late_valid;
   vertex_hold_t hold;
   bit           holding;
+  bit           ready_due;
+  longint       ready_due_cycle;
+  longint unsigned ready_due_pair;
   bit           draw_open;
   bit           last_size32;
   int           pending_dropped;
@@ -45,6 +48,7 @@ module pce_tb_scoreboard
     trace = $test$plusargs("trace");
     index_late_valid = 1'b0;
     holding = 1'b0;
+    ready_due = 1'b0;
     draw_open = 1'b0;
     last_size32 = 1'b0;
     pending_dropped = 0;
@@ -60,6 +64,7 @@ module pce_tb_scoreboard
     writes_at.delete();
     index_late_valid = 1'b0;
     holding = 1'b0;
+    ready_due = 1'b0;
     draw_open = 1'b0;
     last_size32 = 1'b0;
     pending_dropped = 0;
@@ -238,6 +243,14 @@ module pce_tb_scoreboard
 
     hold = beat;
     holding = !beat_allowed(beat);
+
+    // The port stalls only behind a beat that the rules do not yet allow (interface specification, Vertex
+    // beats and Residency). A beat with no valid vertex, or one within the look-ahead of pair 0, is allowed
+    // whatever the draw's triangles are, so vtx_ready must still be high at the next edge. The first beat
+    // of a later stream waits for a dispatch that the ports do not show, and is left out.
+    ready_due = !beat.first && (!(data[141] || data[142]) || pair <= LOOK_AHEAD_PAIRS);
+    ready_due_cycle = cycle;
+    ready_due_pair = pair;
     if (trace && holding) begin
       $display("%0d: vertex beat held (%s)", cycle, hold_reason(beat));
     end
@@ -447,6 +460,11 @@ module pce_tb_scoreboard
       if (holding && beat_allowed(hold)) begin
         holding = 1'b0;
       end
+      if (ready_due && !vtx_ready) begin
+        fail($sformatf("vtx_ready low at cycle %0d behind pair %0d taken at cycle %0d, a beat the look-ahead always allows",
+                       cycle, ready_due_pair, ready_due_cycle));
+      end
+      ready_due = 1'b0;
       if (vtx_valid && vtx_ready) begin
         if (trace) begin
           $display("%0d: vertex beat last %0b odd %0b even %0b pair %0d", cycle, vtx_data[143], vtx_data[142],

@@ -54,6 +54,97 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# register file supply bars
+# the register files have an empty GDS, so the M4 landing of each V4 via
+# on their 96 nm supply bars would stand alone and break the rule against M4
+# heights of an even multiple of the minimum width. The bars are drawn as
+# grid shapes of their own, so that every landing lies inside one long bar.
+set tech [[ord::get_db] getTech]
+set m4 [$tech findLayer M4]
+set m5 [$tech findLayer M5]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    foreach net {VDD VSS} {
+        set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        foreach shape [[$inst findITerm $net] getGeometries] {
+            lassign $shape layer box
+            if {$layer eq $m4} {
+                odb::dbSBox_create $wire $m4 [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+            }
+        }
+    }
+}
+
+# register file straps across the halo
+# the macro grid stops at the macro edge, and the middle macro row ends
+# 0.3 um short of a VSS strap on M6 at both ends, which left its M5 straps
+# fed from two M6 straps in 28 um. Every macro strap is carried on to the
+# nearest M6 strap of its net that lies inside the halo.
+set strap_width [expr {round($macro_m5_width * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set v5 {}
+foreach via [$block getVias] {
+    if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+        set bounds [$via getBBox]
+        if {[$bounds getDX] == $strap_width} {
+            set v5 $via
+        }
+    }
+}
+if {$v5 eq ""} {
+    error "pdn: no V5 via array of the macro strap width"
+}
+set extended 0
+foreach inst $macros {
+    set outline [$inst getBBox]
+    foreach net {VDD VSS} {
+        set rows {}
+        foreach strap $straps {
+            lassign $strap strap_net low high
+            set low [expr {round($low * $dbu)}]
+            set high [expr {round($high * $dbu)}]
+            if {$strap_net eq $net && $high > [$outline yMin] - $halo && $low < [$outline yMax] + $halo
+                && ($high < [$outline yMin] || $low > [$outline yMax])} {
+                lappend rows [list $low $high]
+            }
+        }
+        if {$rows eq ""} {
+            continue
+        }
+        set ends {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getDX] != $strap_width
+                    || [$box xMin] < [$outline xMin] - $strap_width || [$box xMax] > [$outline xMax] + $strap_width
+                    || [$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} {
+                    continue
+                }
+                foreach row $rows {
+                    lassign $row low high
+                    set via_y [expr {($low + $high) / 2}]
+                    if {$high < [$box yMin]} {
+                        lappend ends [list $swire [$box xMin] $low [$box xMax] [expr {[$box yMin] + $strap_width}] $via_y]
+                    } else {
+                        lappend ends [list $swire [$box xMin] [expr {[$box yMax] - $strap_width}] [$box xMax] $high $via_y]
+                    }
+                }
+            }
+        }
+        foreach end $ends {
+            lassign $end swire x0 y0 x1 y1 via_y
+            odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 STRIPE
+            odb::dbSBox_create $swire $v5 [expr {($x0 + $x1) / 2}] $via_y STRIPE
+            incr extended
+        }
+    }
+}
+utl::report "pdn: $extended macro straps carried to an M6 strap past the macro edge"
+
 # straps against the plan
 set found {}
 foreach net {VDD VSS} {

@@ -276,6 +276,10 @@ foreach corner {slow fast} {
 puts $handle "tree_buffers [llength $tree_buffers]"
 close $handle
 
+# scan enable tree
+source flow/pce_top/scan_enable.tcl
+build_scan_enable_tree
+
 # repair
 # setup is repaired in mode func with scan_en held low, so that the
 # scan-enable fanout, which is timed in mode shift at 100 MHz, does not crowd

@@ -148,7 +148,8 @@ are in [runs/mutants.rst](runs/mutants.rst).
   script is fixed; the layout predates the fix.
 - 309 DRC markers (M4.W.3) lie at a lane register file, where the new M5
   straps meet its M4 bars.
-- The scan-enable tree leaves 10 to 41 pins over the Liberty slew limit.
+- The routed scan-enable tree leaves 10 to 41 pins over the Liberty slew
+  limit. The tree is now built by script, which this layout predates.
 - The trunk and H-tree are routed on M4 and M5, not on M7 and M6.
 - The top's size check has not been run against the corrected setting of
   94,000 cells.

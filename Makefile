@@ -174,7 +174,7 @@ $(BUILD)/9_scan.odb: $(STAMPS)/9_scan.hash
 ifeq ($(DESIGN),pce_top)
 $(STAMPS)/10_cts.hash: $(LANE)/reports/clock_insertion.txt flow/pce_top/scan_enable.tcl
 endif
-$(STAMPS)/10_cts.hash: $(BUILD)/9_scan.odb $(call script,cts) flow/macro_clocks.tcl flow/stage_report.tcl $(COMMON) FORCE
+$(STAMPS)/10_cts.hash: $(BUILD)/9_scan.odb $(call script,cts) flow/macro_clocks.tcl flow/scan_order.tcl flow/stage_report.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/10_cts.odb: $(STAMPS)/10_cts.hash
 	$(call run,$(OPENROAD) $(call script,cts))

@@ -473,7 +473,12 @@ Flops are swapped to their scan twins after the floorplan and stitched by
 location after placement, four chains in each lane on its own
 ``scan_in[3:0]`` and four in the spine on the top's ``scan_in[3:0]``. The
 top's ``scan_in[19:4]`` and ``scan_out[19:4]`` pass to the lanes' chains.
-Each link inverts, since the scan flop has only QN. Hold on the scan links
+Each link inverts, since the scan flop has only QN. Once a lane's clock
+tree is built, each of its chains is reordered so that flops on one clock
+net follow each other, keeping the chain's flops and its first and last
+flop. Before hold repair, a link between leaves of the tree had a median
+hold slack of 4 ps, and one on a single leaf 18 ps, so that nearly
+every link between leaves took a hold buffer. Hold on the scan links
 is repaired with ``scan_en`` free, with the functional paths. Setup is
 repaired with ``scan_en`` low, since it is static within a mode and its
 tree cannot meet a functional cycle.

@@ -31,6 +31,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary \
 source flow/macro_clocks.tcl
 hang_macro_clocks $macro_clocks
 
+# scan order by clock net
+source flow/scan_order.tcl
+
 # constraints against the built tree
 set ::clock_tree_built 1
 read_constraints func

@@ -6,6 +6,7 @@ script. Every case is seeded, so a second run writes the same files.
 """
 
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -396,14 +397,44 @@ def case_residency():
         if rng.random() < 0.5:
             corners[0], corners[1] = corners[1], corners[0]
         sliding += corners
-    builder.draw(sliding, stream(sliding))
+    sliding_draw = builder.draw(sliding, stream(sliding))
+
+    # pair bit walk. two corners sit on pairs 2^k - 1 and 2^k, which agree
+    # above bit k, so that the compare at bit k alone finds the lowest. a
+    # third corner 56 pairs up leaves the triangle one pair out of range, and
+    # 55 pairs up one pair in range
+    walk = []
+    for index32, bits, repeat in ((True, 31, 5), (False, 15, 16)):
+        top_pair = (1 << (31 if index32 else 15)) - 1
+        for k in range(bits):
+            upper = rng.randint(0, (top_pair - (1 << k) - 55) >> (k + 1))
+            low = (upper << (k + 1)) | ((1 << k) - 1)
+            for span in (56, 55):
+                corners = (2 * low + rng.getrandbits(1), 2 * (low + 1) + rng.getrandbits(1),
+                           2 * (low + span) + rng.getrandbits(1))
+                offsets = (0, 1, 2, 3, 2 * span, 2 * span + 1)
+                vertices = {2 * low + offset: positions[offset] for offset in offsets}
+                for order in itertools.permutations(corners):
+                    area = pce_model.signed_area(*(vertices[index] for index in order))
+                    number = builder.draw(list(order) * repeat, vertices, index32=index32,
+                                          cull=CULL_BACK if area < 0 else CULL_FRONT)
+                    walk.append((number, span == 56, repeat))
+
     builder.finish()
 
     for number, outcomes in enumerate(expected):
         builder.expect(builder.outcomes(number) == outcomes,
                        f"draw {number}: {builder.outcomes(number)} against {outcomes}")
-    outcomes = set(builder.outcomes(len(expected)))
+    outcomes = set(builder.outcomes(sliding_draw))
     builder.expect({"untested", "front", "back"} <= outcomes, "sliding window mixes outcomes")
+    for number, beyond, repeat in walk:
+        outcomes = builder.outcomes(number)
+        builder.expect(len(outcomes) == repeat, f"draw {number}: {len(outcomes)} triangles")
+        builder.expect(all((outcome == "untested") == beyond for outcome in outcomes),
+                       f"draw {number}: {outcomes}")
+        triangles = builder.result.draws[number].triangles
+        builder.expect(beyond or not any(triangle.keep for triangle in triangles),
+                       f"draw {number}: a triangle in range is kept")
     return builder
 
 

@@ -156,11 +156,12 @@ $(LANE)/pce_lane_final.gds: FORCE
 	$(MAKE) --no-print-directory DESIGN=pce_lane final
 endif
 
-.PHONY: scan cts global_route route fill final
+.PHONY: scan cts global_route route eco fill final
 scan: $(BUILD)/9_scan.odb
 cts: $(BUILD)/10_cts.odb
 global_route: $(BUILD)/11_groute.odb
 route: $(BUILD)/12_route.odb
+eco: $(BUILD)/12_eco.odb
 fill: $(BUILD)/13_fill.odb
 final: $(BUILD)/$(DESIGN)_final.gds $(BUILD)/$(DESIGN)_routed.png $(REPORTS)/14_final_slow.txt $(REPORTS)/14_final_fast.txt
 
@@ -191,8 +192,14 @@ $(STAMPS)/12_route.hash: $(BUILD)/11_groute.odb $(call script,detail_route) flow
 $(BUILD)/12_route.odb: $(STAMPS)/12_route.hash
 	$(call run,$(OPENROAD) $(call script,detail_route))
 
+# 12 eco: repair and reroute what the routed layout still misses
+$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/12_eco.odb: $(STAMPS)/12_eco.hash
+	$(call run,$(OPENROAD) $(call script,eco))
+
 # 13 filler cells
-$(STAMPS)/13_fill.hash: $(BUILD)/12_route.odb $(call script,fill) $(COMMON) FORCE
+$(STAMPS)/13_fill.hash: $(BUILD)/12_eco.odb $(call script,fill) $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/13_fill.odb: $(STAMPS)/13_fill.hash
 	$(call run,$(OPENROAD) $(call script,fill))

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-open_stage 12_route.odb
+open_stage 12_eco.odb
 
 # decoupling cells first, fillers in what is left
 # a gap next to an SLVT cell takes an SLVT filler, so both flavours are given.

@@ -33,10 +33,13 @@ foreach iterm [concat $lane_clocks $ram_clocks] {
 
 # spine tree
 # buffers every 30 um keep the long spine branches under the clock slew
-# limit at SS; the default spacing left 20 pins over it.
+# limit at SS; the default spacing left 20 pins over it. Leaf clusters of
+# at most 12 sinks within 30 um replace the automatic choice, which hung up
+# to 26 flops on one leaf buffer.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary \
     -buf_list [list BUFx4_ASAP7_75t_$primary BUFx8_ASAP7_75t_$primary BUFx12_ASAP7_75t_$primary] \
-    -distance_between_buffers 30 -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -distance_between_buffers 30 -sink_clustering_enable -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 30 -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # staging RAMs on the register tree
 source flow/macro_clocks.tcl
@@ -131,7 +134,15 @@ foreach side {west east} {
     if {[llength $column] != 2} {
         error "cts: expected two lanes on the $side side"
     }
-    set branch_x [expr {[lindex $column 0 1] + ($side eq "west" ? 4 : -4) * $dbu}]
+    # the tap buffers stand just outside the lanes' placement halo, so that
+    # the tap nets are no more than the via stacks at both ends
+    set lane_box [[[lindex $column 0 0] getInst] getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {$side eq "west"} {
+        set branch_x [expr {[$lane_box xMax] + $halo}]
+    } else {
+        set branch_x [expr {[$lane_box xMin] - $halo - [$tree_buffer getWidth]}]
+    }
     set branch_net [clock_buffer clk_htree_$side $branch_x $root_y $htree_net]
     foreach tap $column {
         lassign $tap iterm x y
@@ -142,31 +153,268 @@ foreach side {west east} {
     }
 }
 
-# latency match
-# a lane's flops sit behind the H-tree and the lane's own tree, whose mean
-# insertion the lane's build measured. Buffers at the root delay whichever
-# side is early, the spine branch or the whole H-tree, until the two means
-# are within half a buffer.
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# spine tree slew
+# the builder leaves some branch nets over the SDC's 60 ps at SS, and the
+# routed wires add about a fifth. Drivers of tree pins over 45 ps on the
+# placement estimate are upsized. A BUFx16f that still misses drives a net
+# too long for any size, so its loads are split in two halves, each with
+# a buffer of its own at the half's centre.
+set slew_target 45.0
+set larger [dict create]
+foreach {small big} {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5} {
+    dict set larger ${small}_ASAP7_75t_$primary ${big}_ASAP7_75t_$primary
+}
+set slow_scene [list [sta::find_scene slow]]
+
+proc worst_slew {pin} {
+    global slow_scene
+    set slew 0.0
+    foreach transition {rise fall} {
+        set slew [expr {max($slew, [[lindex [$pin vertices] 0] slew_scenes_string $transition $slow_scene max 0 3])}]
+    }
+    return $slew
+}
+
+proc tree_sinks {} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    return [concat [all_registers -clock_pins] [get_pins -quiet clkbuf_*/A] [get_pins -quiet delaybuf_*/A] \
+        [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]]
+}
+
+set split_master [$db findMaster BUFx8_ASAP7_75t_$primary]
+set split_count 0
+proc split_loads {inst} {
+    global block split_master split_count
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set box [$iterm getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        set name clkbuf_split_$split_count
+        incr split_count
+        set buffer [odb::dbInst_create $block $split_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block clknet_$name]
+        $branch setSigType CLOCK
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+    }
+}
+
+for {set pass 0} {$pass < 6} {incr pass} {
+    set drivers {}
+    set driver_insts {}
+    foreach pin [tree_sinks] {
+        if {[worst_slew $pin] <= $slew_target} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set cell [get_full_name [$driver instance]]
+        if {![string match clk_* $cell]} {
+            dict set drivers $cell [get_name [[$driver instance] liberty_cell]]
+            dict set driver_insts $cell [sta::sta_to_db_inst [$driver instance]]
+        }
+    }
+    set resized 0
+    set split 0
+    dict for {cell master} $drivers {
+        if {[dict exists $larger $master]} {
+            replace_cell $cell [dict get $larger $master]
+            incr resized
+        } elseif {[string match BUF* $master]} {
+            split_loads [dict get $driver_insts $cell]
+            incr split
+        }
+    }
+    utl::report "cts: slew pass $pass, [dict size $drivers] drivers over $slew_target ps, $resized upsized, $split split"
+    if {!$resized && !$split} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# spine skew
+# gated and free branches end at different depths. The early ones are held
+# back by a buffer at the input of the highest tree cell (buffer or clock
+# gate) whose whole subtree is early: its earliest flop more than
+# trim_window ahead of the latest spine flop at SS, and its latest flop
+# still a buffer's delay short of it. Holding back a clock gate rather than
+# the leaves below it keeps its enable check as it was. Up to six passes,
+# one buffer a cell each.
+set trim_window 45.0
+set trim_step 15.0
+set trim_master [$db findMaster BUFx2_ASAP7_75t_$primary]
+set skipped [concat $kit_macros $blocks]
+set trim_count 0
+
+proc cell_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    return $input
+}
+
+proc cell_output {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    return $output
+}
+
+# earliest and latest flop below a tree cell, from the flops' arrivals
+proc subtree_range {inst} {
+    global flop_times subtree
+    set key [$inst getName]
+    if {[dict exists $subtree $key]} {
+        return [dict get $subtree $key]
+    }
+    set low ""
+    set high ""
+    set output [cell_output $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[dict exists $flop_times $iterm]} {
+                set range [list [dict get $flop_times $iterm] [dict get $flop_times $iterm]]
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set range [subtree_range [$iterm getInst]]
+            } else {
+                continue
+            }
+            lassign $range first last
+            if {$first eq ""} {
+                continue
+            }
+            set low [expr {$low eq "" ? $first : min($low, $first)}]
+            set high [expr {$high eq "" ? $last : max($high, $last)}]
+        }
+    }
+    dict set subtree $key [list $low $high]
+    return [list $low $high]
+}
+
+proc hold_back {inst} {
+    global block trim_master trim_count
+    set input [cell_input $inst]
+    set feed [$input getNet]
+    $input disconnect
+    set name clkbuf_trim_$trim_count
+    incr trim_count
+    set buffer [odb::dbInst_create $block $trim_master $name]
+    set location [$inst getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+}
+
+# cells to hold back, from the top of the tree down
+proc early_cells {inst} {
+    global latest trim_window trim_step
+    lassign [subtree_range $inst] low high
+    if {$low eq "" || $low >= $latest - $trim_window} {
+        return {}
+    }
+    if {$high + $trim_step <= $latest && ![string match clk_* [$inst getName]]} {
+        return [list $inst]
+    }
+    set found {}
+    foreach iterm [[[cell_output $inst] getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm getIoType] eq "INPUT" && ([string match BUF* $master] || [string match ICG* $master])} {
+            lappend found {*}[early_cells [$iterm getInst]]
+        }
+    }
+    return $found
+}
+
+for {set pass 0} {$pass < 6} {incr pass} {
+    set flop_times {}
+    set subtree {}
+    set latest 0.0
+    dict for {clock pins} [::clock_arrival::latencies $skipped] {
+        dict for {pin corners} $pins {
+            set time [expr {[dict get $corners slow] * 1e12}]
+            set latest [expr {max($latest, $time)}]
+            dict set flop_times [sta::sta_to_db_pin $pin] $time
+        }
+    }
+    set held {}
+    foreach iterm [$spine_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend held {*}[early_cells [$iterm getInst]]
+        }
+    }
+    foreach inst $held {
+        hold_back $inst
+    }
+    utl::report [format "cts: trim pass %d, latest flop %.1f ps at SS, %d tree cells held back" $pass $latest [llength $held]]
+    if {![llength $held]} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# latency match
+# a lane's flops sit behind the H-tree and the lane's own tree, whose
+# insertion the lane's build measured. Buffers at the root delay whichever
+# side is early, the spine branch or the whole H-tree, until the middles of
+# the two arrival ranges at SS are within half a buffer. Matching the
+# middles rather than the means keeps the skew across both levels lowest,
+# since the lane's range is lopsided (its latest flops sit 50 ps above its
+# mean at SS).
 set lane_insertion {}
 set handle [open build/pce_lane/reports/clock_insertion.txt]
 foreach line [split [read $handle] \n] {
-    if {[regexp {^(slow|fast) \d+ [\d.]+ ([\d.]+) [\d.]+$} $line -> corner mean]} {
-        dict set lane_insertion $corner $mean
+    if {[regexp {^(slow|fast) \d+ ([\d.]+) ([\d.]+) ([\d.]+)$} $line -> corner low mean high]} {
+        dict set lane_insertion $corner [list $low $mean $high]
     }
 }
 close $handle
 if {![dict exists $lane_insertion slow] || ![dict exists $lane_insertion fast]} {
-    error "cts: build/pce_lane/reports/clock_insertion.txt gives no mean insertion"
+    error "cts: build/pce_lane/reports/clock_insertion.txt gives no insertion"
+}
+
+proc spread_figures {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    return [list $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high]
 }
 
 proc mean_arrivals {} {
-    global taps
+    global taps skipped
     set spine {}
-    dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {clock pins} [::clock_arrival::latencies $skipped] {
         dict for {pin corners} $pins {
             dict for {corner seconds} $corners {
                 dict lappend spine $corner [expr {$seconds * 1e12}]
@@ -184,18 +432,34 @@ proc mean_arrivals {} {
     }
     set means {}
     foreach corner {slow fast} {
-        set values [dict get $spine $corner]
-        dict set means spine $corner [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
-        set values [dict get $lanes $corner]
-        dict set means tap $corner [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
-        dict set means tap_spread $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        lassign [spread_figures [dict get $spine $corner]] low mean high
+        dict set means spine $corner $mean
+        dict set means spine_low $corner $low
+        dict set means spine_high $corner $high
+        lassign [spread_figures [dict get $lanes $corner]] low mean high
+        dict set means tap $corner $mean
+        dict set means tap_low $corner $low
+        dict set means tap_high $corner $high
+        dict set means tap_spread $corner [expr {$high - $low}]
     }
     return $means
 }
 
-proc lane_lead {means} {
+proc lane_lead {means {corner slow}} {
     global lane_insertion
-    return [expr {[dict get $means tap slow] + [dict get $lane_insertion slow] - [dict get $means spine slow]}]
+    lassign [dict get $lane_insertion $corner] low mean high
+    set lane_middle [expr {[dict get $means tap $corner] + ($low + $high) / 2.0}]
+    set spine_middle [expr {([dict get $means spine_low $corner] + [dict get $means spine_high $corner]) / 2.0}]
+    return [expr {$lane_middle - $spine_middle}]
+}
+
+# flop skew over both levels, from the spine's flops and the lanes' range
+proc level_skew {means corner} {
+    global lane_insertion
+    lassign [dict get $lane_insertion $corner] low mean high
+    set first [expr {min([dict get $means spine_low $corner], [dict get $means tap_low $corner] + $low)}]
+    set last [expr {max([dict get $means spine_high $corner], [dict get $means tap_high $corner] + $high)}]
+    return [expr {$last - $first}]
 }
 
 set step 0
@@ -204,8 +468,8 @@ set delay_count 0
 while {1} {
     set means [mean_arrivals]
     set lead [lane_lead $means]
-    utl::report [format "cts: spine %.1f ps, taps %.1f ps (spread %.1f), lanes %.1f ps later than the spine at SS" \
-        [dict get $means spine slow] [dict get $means tap slow] [dict get $means tap_spread slow] $lead]
+    utl::report [format "cts: spine %.1f to %.1f ps, taps %.1f ps (spread %.1f), lane middle %.1f ps later than the spine's at SS" \
+        [dict get $means spine_low slow] [dict get $means spine_high slow] [dict get $means tap slow] [dict get $means tap_spread slow] $lead]
     if {$previous ne "" && abs($lead) >= abs($previous)} {
         error "cts: latency match diverges"
     }
@@ -264,17 +528,39 @@ foreach name $tree_buffers {
 }
 set_dont_touch [get_cells $tree_buffers]
 
+# the spine tree stays as built too. Setup repair otherwise swapped a clock
+# gate and four of its buffers to SLVT for the gate's enable check, which
+# moved that branch's flops 36 ps early and undid the trimming above.
+set spine_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+        continue
+    }
+    set output [cell_output $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        incr spine_cells
+    }
+}
+utl::report "cts: $spine_cells clock buffers and gates held as built"
+
 set means [mean_arrivals]
 set handle [open $reports/10_htree.txt w]
 foreach corner {slow fast} {
     puts $handle [format "%s_spine_mean_ps %.1f" $corner [dict get $means spine $corner]]
+    puts $handle [format "%s_spine_spread_ps %.1f" $corner [expr {[dict get $means spine_high $corner] - [dict get $means spine_low $corner]}]]
     puts $handle [format "%s_tap_mean_ps %.1f" $corner [dict get $means tap $corner]]
     puts $handle [format "%s_tap_spread_ps %.1f" $corner [dict get $means tap_spread $corner]]
-    puts $handle [format "%s_lane_lead_ps %.1f" $corner \
-        [expr {[dict get $means tap $corner] + [dict get $lane_insertion $corner] - [dict get $means spine $corner]}]]
+    puts $handle [format "%s_lane_lead_ps %.1f" $corner [lane_lead $means $corner]]
+    puts $handle [format "%s_level_skew_ps %.1f" $corner [level_skew $means $corner]]
 }
+puts $handle "trim_buffers $trim_count"
 puts $handle "tree_buffers [llength $tree_buffers]"
 close $handle
+
+# scan chains by clock net
+source flow/scan_order.tcl
 
 # scan enable tree
 source flow/pce_top/scan_enable.tcl
@@ -308,5 +594,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 stage_report 10_cts
+
+# supply pins of the repair buffers
+global_connect
 
 save_stage 10_cts.odb

@@ -52,7 +52,14 @@ proc build_scan_enable_tree {} {
             }
         }
     }
+    # clock gates held as built by the tree stage take their new SE net too
+    set held {}
     foreach sink $sinks {
+        set inst [[lindex $sink 0] getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
         [lindex $sink 0] disconnect
     }
     foreach inst $old_buffers {
@@ -110,6 +117,9 @@ proc build_scan_enable_tree {} {
         }
     }
     [lindex $items 0 0] connect $root_net
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
 
     # legalise
     global_connect

@@ -30,7 +30,10 @@ set rail_width 0.018
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+# the router keeps every clock net that feeds only buffers and gates on M6
+# and M7, so that the trunk and H-tree stay on the layers left to them. The
+# tap nets end on the lanes' M4 clk pins and take the signal layers.
+set min_clock_layer M6
 
 # placement
 set place_density 0.55

@@ -1,0 +1,360 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+open_stage 12_route.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [get_ports scan_en]
+set record $reports/12_eco.txt
+
+# setup and hold at every endpoint, and slew and capacitance at every pin,
+# in both modes at both corners.
+# worst_slack_scene reads the arrival alone once the SDC of another mode
+# has been sourced (-4373 ps for +5742 in shift), so slack is taken from
+# the path ends.
+proc endpoint_slacks {side corner} {
+    set worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $worst]} {
+        error "eco: no $side path at $corner"
+    }
+    set wns [tcl::mathfunc::min {*}[lmap path $worst {$path slack}]]
+
+    # the path ends of one search are freed by the next
+    set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    set count 0
+    foreach path $failing {
+        set slack [$path slack]
+        if {$slack < 0} {
+            set tns [expr {$tns + $slack}]
+            incr count
+        }
+    }
+    return [list [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $count]
+}
+
+proc limit_violations {check corner} {
+    # with_output_to_variable runs its body in its own scope and drops any
+    # error, so the report is captured directly
+    sta::redirect_string_begin
+    set code [catch {report_check_types $check -violators -no_line_splits -scenes $corner} message]
+    set report [sta::redirect_string_end]
+    if {$code} {
+        error "eco: report_check_types $check failed: $message"
+    }
+    set count 0
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^(max slew|max capacitance|Pin|-+)} $line]} {
+            continue
+        }
+        if {[regexp {^\S+( \S+)? +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ \(VIOLATED\)$} $line]} {
+            incr count
+            continue
+        }
+        error "eco: unparsed line in report_check_types $check: $line"
+    }
+    return $count
+}
+
+proc violations {} {
+    global corners
+    set figures {}
+    foreach mode {func shift} {
+        read_constraints $mode
+        foreach corner $corners {
+            dict set figures "$mode $corner" [concat [endpoint_slacks max $corner] [endpoint_slacks min $corner]]
+        }
+
+        # the case on scan_en hides the slew of its own tree, which sign-off
+        # counts in both modes, so limits are read with scan_en free.
+        unset_case_analysis [get_ports scan_en]
+        foreach corner $corners {
+            lassign [dict get $figures "$mode $corner"] setup_wns setup_tns setup_count hold_wns hold_tns hold_count
+            dict set figures "$mode $corner" [list $setup_wns $setup_tns $setup_count $hold_wns $hold_count \
+                [limit_violations -max_slew $corner] \
+                [limit_violations -max_capacitance $corner]]
+        }
+    }
+    read_constraints func
+    return $figures
+}
+
+proc failing {figures} {
+    dict for {key values} $figures {
+        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps
+        if {$setup_count || $hold_count || $slews || $caps} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc figure_lines {figures} {
+    set lines {}
+    dict for {key values} $figures {
+        lassign $key mode corner
+        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps
+        lappend lines [format "%-6s %-7s %9.1f %10.1f %6d %9.1f %6d %6d %6d" \
+            $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_count $slews $caps]
+    }
+    return $lines
+}
+
+proc figure_table {title figures} {
+    set lines [list $title "mode   corner  setup_wns  setup_tns  count  hold_wns  count   slew    cap"]
+    return [concat $lines [figure_lines $figures]]
+}
+
+# master, location and connections of every instance
+proc instance_snapshot {block} {
+    set snapshot {}
+    foreach inst [$block getInsts] {
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend connections [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $connections]
+    }
+    return $snapshot
+}
+
+proc microns {location} {
+    global dbu
+    lassign $location x y
+    return [format "(%.3f, %.3f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# judge on routed parasitics
+extract_routed $reports/12_eco_before.spef
+set before [violations]
+puts [join [figure_table "before" $before] \n]
+
+# pass-through
+if {![failing $before]} {
+    # file copy keeps the source's date, which would leave the copy older
+    # than its stamp
+    file copy -force $results/12_route.odb $results/12_eco.odb
+    file mtime $results/12_eco.odb [clock seconds]
+    set handle [open $record w]
+    puts $handle "eco $design: no violation in any mode or corner, 12_route.odb copied to 12_eco.odb unchanged"
+    puts $handle ""
+    puts $handle [join [figure_table "before, routed parasitics" $before] \n]
+    puts $handle ""
+    puts $handle "cells added 0, resized 0, rewired 0, removed 0"
+    puts $handle "reroute not run"
+    close $handle
+    utl::report "eco: nothing to repair, 12_route.odb copied unchanged"
+    exit
+}
+
+set original [instance_snapshot $block]
+
+# repair
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+
+# scan_en is left free for slew and hold, so that its tree and the scan
+# links are repaired with the functional paths, and held low for setup,
+# where its paths are constant in both modes' sign-off.
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# a few ps of hold margin cover the wires that the reroute moves around the
+# repaired nets. HB delay cells are let in as at the tree.
+set eco_hold_margin 5
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary]
+unset_dont_use $delay_cells
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+set_case_analysis 0 $scan_enable
+set_dont_use $delay_cells
+
+# legalize new and resized cells only
+set repaired [instance_snapshot $block]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} {
+        continue
+    }
+    if {[lindex [dict get $original $name] 0] eq [lindex [dict get $repaired $name] 0]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changed cells and their nets
+set final [instance_snapshot $block]
+set changes {added {} resized {} rewired {} removed {}}
+set touched {}
+dict for {name entry} $final {
+    if {![dict exists $original $name]} {
+        dict lappend changes added $name
+    } elseif {$entry ne [dict get $original $name]} {
+        if {[lindex $entry 0] ne [lindex [dict get $original $name] 0]} {
+            dict lappend changes resized $name
+        } else {
+            dict lappend changes rewired $name
+        }
+    } else {
+        continue
+    }
+    foreach {pin net} [lindex $entry 3] {
+        dict set touched $net 1
+    }
+    if {[dict exists $original $name]} {
+        foreach {pin net} [lindex [dict get $original $name] 3] {
+            dict set touched $net 1
+        }
+    }
+}
+dict for {name entry} $original {
+    if {![dict exists $final $name]} {
+        dict lappend changes removed $name
+        foreach {pin net} [lindex $entry 3] {
+            dict set touched $net 1
+        }
+    }
+}
+
+# reroute
+proc destroy_wires {block names} {
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# every signal wire is removed, and the nets are routed again on their
+# guides. With the wires of unchanged nets kept, detailed_route still ran
+# track assignment for every net, on top of those wires: the weakened lane
+# stood at 280,856 violations at 30% of its first iteration, against 1,272
+# in its own first route.
+set start [clock milliseconds]
+set unrouted [destroy_wires $block [lmap net [$block getNets] {$net getName}]]
+global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+set global_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+
+# a pin without an access point (DRT-1231) can stop the router on a net
+# that was not changed. Its wires are destroyed as well and the route is
+# run again.
+set drc_report $reports/12_eco_drc.rpt
+set attempts 0
+set retried {}
+while 1 {
+    incr attempts
+    # tee expands its command as a list, without substitution
+    set code [catch {
+        tee -variable route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    } message]
+    if {!$code} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $attempts > 2} {
+        error "eco: detailed_route failed: $message"
+    }
+    set stuck {}
+    foreach line [split $route_log \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {\S+} $line] {
+            set word [string trim $word ".,:()"]
+            if {[$block findNet $word] ne "NULL"} {
+                lappend stuck $word
+            } elseif {[regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name pin_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL"} {
+                    set iterm [$inst findITerm $pin_name]
+                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                        lappend stuck [[$iterm getNet] getName]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $stuck]} {
+        error "eco: DRT-1231 names no net that can be rerouted"
+    }
+    lappend retried {*}$stuck
+    utl::report "eco: DRT-1231 on [llength $stuck] nets, destroying their wires and routing again"
+    destroy_wires $block $stuck
+}
+set route_seconds [expr {([clock milliseconds] - $start) / 1000.0 - $global_seconds}]
+
+set drc_violations 0
+set handle [open $drc_report r]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} {
+        incr drc_violations
+    }
+}
+close $handle
+if {$drc_violations} {
+    error "eco: detailed_route left $drc_violations violations, see $drc_report"
+}
+save_stage 12_eco.odb
+
+# judge again
+extract_routed $reports/12_eco.spef
+set after [violations]
+puts [join [figure_table "after" $after] \n]
+
+# record
+set handle [open $record w]
+puts $handle "eco $design: 12_route.odb repaired and rerouted to 12_eco.odb"
+puts $handle [format "hold margin %d ps, setup margin 0 ps" $eco_hold_margin]
+puts $handle ""
+puts $handle [join [figure_table "before, routed parasitics" $before] \n]
+puts $handle ""
+puts $handle [join [figure_table "after, routed parasitics" $after] \n]
+puts $handle ""
+puts $handle [format "cells added %d, resized %d, rewired %d, removed %d" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes rewired]] [llength [dict get $changes removed]]]
+puts $handle [format "reroute: %d nets changed, %d nets unrouted, global route %.1f s, detailed route %.1f s in %d runs, %d drc violations" \
+    [dict size $touched] $unrouted $global_seconds $route_seconds $attempts $drc_violations]
+if {[llength $retried]} {
+    puts $handle "nets unrouted again after DRT-1231: [lsort -unique $retried]"
+}
+if {[failing $after]} {
+    puts $handle "violations remain after the eco"
+}
+puts $handle ""
+puts $handle "changed cells"
+foreach kind {added resized rewired} {
+    foreach name [lsort [dict get $changes $kind]] {
+        lassign [dict get $final $name] master location
+        set was ""
+        if {$kind eq "resized"} {
+            set was " from [lindex [dict get $original $name] 0]"
+        }
+        puts $handle "$kind $name $master$was at [microns $location]"
+    }
+}
+foreach name [lsort [dict get $changes removed]] {
+    lassign [dict get $original $name] master location
+    puts $handle "removed $name $master at [microns $location]"
+}
+close $handle

@@ -287,8 +287,16 @@ session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, 
 TOP_REPORTS := build/pce_top/reports
 
 own_checks:
-	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check scan_shift reset_sim latency; status=$$?; \
-		$(MAKE) clock_table && exit $$status
+	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check htree_layers scan_shift reset_sim latency; status=$$?; \
+		$(MAKE) clock_table clock_picture && exit $$status
+
+# the top's trunk and H-tree on M6 and M7, and a picture of the clock nets
+.PHONY: htree_layers clock_picture
+htree_layers:
+	env DATABASE=build/pce_top/14_final.odb $(OPENROAD) scripts/htree_layers.tcl
+clock_picture:
+	env DATABASE=build/pce_top/14_final.odb SHAPES=$(TOP_REPORTS)/clock_nets.txt $(OPENROAD) scripts/clock_picture.tcl
+	klayout -zz -rd shapes=$(TOP_REPORTS)/clock_nets.txt -rd image=build/pce_top/pce_top_clock_nets.png -r scripts/clock_picture.py
 
 # scan shift through every chain of both levels' final netlists, the
 # four-state reset simulation of the RTL, and the latency check

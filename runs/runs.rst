@@ -22,6 +22,17 @@ separately.
      - Placed area (um2)
      - Die (um)
      - Record
+   * - ``pce_lane``
+     - 4a456a6
+     - routed, GDS, whole sign-off run: PASS
+     - +55.1
+     - 0
+     - +33.9 / +9.3
+     - 0
+     - 0
+     - 3,669 (cells after routing)
+     - 76.95 x 114.84
+     - `Lane closure run <lane_closure.rst>`_
    * - ``pce_top``
      - be7f24c with the vertex pipe change
      - synthesis only

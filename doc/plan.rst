@@ -216,8 +216,11 @@ cycle, so the FIFOs stay empty and the triangle queues are not held by result
 credits.
 
 The one-cycle assembly wait holds because of the ``idx_ready`` rule above.
-The latency check (``tests/latency/run.sh``) measures 15 to 17 cycles at the
-peak rate, 14 to 17 with one survivor in 20, and 15 for a single triangle.
+The latency check (``tests/latency/run.sh``) measures 16 cycles at the peak
+rate, 15 to 16 with one survivor in 20 and 15 for a single triangle. Runs
+of 100 to 300 back-to-back short draws (16, 20, 32, 64 and 72 triangles,
+some opening with degenerate triangles or separated by empty draws) reach
+17 at worst.
 
 
 

@@ -154,7 +154,8 @@
       period_ns = 0.943;
       fail("no +period_ns given");
     end
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    // the cast rounds to the nearest picosecond
+    period_ps = longint'(period_ns * 1000.0);
     high_ps = period_ps / 2;
     forever begin
       #(real'(period_ps - high_ps) / 1000.0);

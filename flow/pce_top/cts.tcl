@@ -575,7 +575,18 @@ build_scan_enable_tree
 estimate_parasitics -placement
 set_dont_use $dont_use
 unset_case_analysis [get_ports scan_en]
+
+# repair_design stops where it would buffer in front of a dont_touch pin,
+# so the held tree cells are let go for it and held again for timing repair
+set held_cells [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 repair_design
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 

@@ -116,7 +116,34 @@ proc build_scan_enable_tree {} {
             break
         }
     }
-    [lindex $items 0 0] connect $root_net
+
+    # trunk from the port buffer to the root
+    # the root sits near the middle of the die, and a single wire to it from
+    # the port buffer at the south edge read 195 ps, so a buffer stands every
+    # 60 um of the way, up the spine first and then across.
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {60 * $dbu}]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    lassign [lindex $items 0] root_input root_x root_y
+    set driver_net $root_net
+    set trunk 0
+    while {abs($root_x - $x) + abs($root_y - $y) > $step} {
+        set move [expr {min($step, abs($root_y - $y))}]
+        set y [expr {$y + ($root_y > $y ? $move : -$move)}]
+        set left [expr {$step - $move}]
+        set move [expr {min($left, abs($root_x - $x))}]
+        set x [expr {$x + ($root_x > $x ? $move : -$move)}]
+        set buffer [odb::dbInst_create $block $upper_master scan_enable_trunk_$trunk]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $driver_net
+        set driver_net [odb::dbNet_create $block scan_enable_net_trunk_$trunk]
+        [$buffer findITerm Y] connect $driver_net
+        lappend buffers [$buffer getName]
+        incr trunk
+    }
+    $root_input connect $driver_net
+    utl::report "scan_enable: trunk of $trunk buffers to the root"
     foreach inst $held {
         $inst setDoNotTouch 1
     }

@@ -28,7 +28,7 @@ own scripts.
 | Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +58.3 ps; top -31.4 ps, 202 endpoints: **missed** | [lane rebuilt](runs/lane_rebuilt.rst), b937ebd; [top routed](runs/top_routed.rst), d752516 |
 | Hold | met at SS and FF, 8 ps uncertainty | lane +26.6 / +8.7 ps (SS / FF); top +16.9 / -1.3 ps, one `vtx_data` input at FF: **missed** | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (peak rate, 1 in 20 survivors, single triangle) | `tests/latency/run.sh`, in CI |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh`, in CI |
 | Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 26,575 placed | [lane rebuilt](runs/lane_rebuilt.rst), b937ebd |
 | Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 141,000) | 49,863 synthesised, 47,008 logic; that run judged it against the former setting of 28,000, and the size check has not been run against 94,000 since | [top routed](runs/top_routed.rst), d752516, with the correction in the implementation plan, section "Cell counts" |
 | Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505, 64.0% final | [lane rebuilt](runs/lane_rebuilt.rst), b937ebd |

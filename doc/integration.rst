@@ -122,7 +122,7 @@ shared between the levels because their drops add: 0.5% inside the lane and
 ==============  =====  ===========================  ========================
 Level           Share  Measured drop                Run
 ==============  =====  ===========================  ========================
-``pce_lane``    0.5%   @FIGURE:lane_ir_drop_pct@    @FIGURE:lane_ir_run@
+``pce_lane``    0.5%   0.409% VDD, 0.390% VSS    lane closure, 4a456a6  
 ``pce_top``     2.5%   @FIGURE:top_ir_drop_pct@     @FIGURE:top_ir_run@
 ==============  =====  ===========================  ========================
 

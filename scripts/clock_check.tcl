@@ -219,17 +219,5 @@ if {[llength $over]} {
     lappend failures [format "%d clock-tree pins over %s ps, worst %.1f ps" [llength $over] $slew_limit [lindex $over 0 0]]
 }
 
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 puts $handle ""
-foreach failure $failures {
-    puts $handle "fail: $failure"
-}
-puts $handle "session time [expr {[clock seconds] - $session_start}] s"
-puts $handle "[file rootname [file tail $report]]: $verdict"
-close $handle
-
-foreach failure $failures {
-    puts "fail: $failure"
-}
-puts "[file rootname [file tail $report]]: $verdict, report $report"
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+end_session $handle $report $failures

@@ -12,17 +12,11 @@ if {[info exists ::env(SHAPES)] && $::env(SHAPES) ne ""} {
     set output $::env(SHAPES)
 }
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
-}
-read_lef $macro_lef_dir/fakeram7_64x256.lef
-read_lef build/pce_lane/pce_lane.lef
-read_db $database
+source scripts/clock_shapes.tcl
+read_top $database
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source scripts/clock_shapes.tcl
 
 proc emit {handle kind layer x0 y0 x1 y1} {
     global dbu

@@ -1,3 +1,15 @@
+# the top's routed database with the libraries it needs
+proc read_top {database} {
+    global tech_lef cell_lefs macro_lef_dir
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $macro_lef_dir/fakeram7_64x256.lef
+    read_lef build/pce_lane/pce_lane.lef
+    read_db $database
+}
+
 # wire segments of a routed net, as {layer x0 y0 x1 y1}, vias as points
 proc wire_segments {wire} {
     set decoder [odb::dbWireDecoder]

@@ -78,19 +78,7 @@ foreach side {max min} check {setup hold} {
     }
 }
 
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 puts $handle "\nworst slack, ps"
 puts $handle [join $summary \n]
-foreach failure $failures {
-    puts $handle "fail: $failure"
-}
-puts $handle "session time [expr {[clock seconds] - $session_start}] s"
-puts $handle "[file rootname [file tail $report]]: $verdict"
-close $handle
-
 puts [join $summary \n]
-foreach failure $failures {
-    puts "fail: $failure"
-}
-puts "[file rootname [file tail $report]]: $verdict, report $report"
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+end_session $handle $report $failures

@@ -12,13 +12,8 @@ if {![file readable $database]} {
     exit 1
 }
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
-}
-read_lef $macro_lef_dir/fakeram7_64x256.lef
-read_lef build/pce_lane/pce_lane.lef
-read_db $database
+source scripts/clock_shapes.tcl
+read_top $database
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,7 +26,6 @@ set allowed {M6 M7}
 set stack_reach [expr {round(1.5 * $dbu)}]
 set lane_reach [expr {round(($macro_halo + 1.5) * $dbu)}]
 
-source scripts/clock_shapes.tcl
 set tree_nets [tree_nets $block]
 
 set failures {}

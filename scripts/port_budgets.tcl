@@ -169,15 +169,4 @@ foreach row $rows {
 }
 close $rst
 
-foreach failure $failures {
-    puts $handle "fail: $failure"
-}
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts $handle "session time [expr {[clock seconds] - $session_start}] s"
-puts $handle "[file rootname [file tail $report]]: $verdict"
-close $handle
-foreach failure $failures {
-    puts "fail: $failure"
-}
-puts "[file rootname [file tail $report]]: $verdict, report $report"
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+end_session $handle $report $failures

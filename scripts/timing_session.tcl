@@ -209,3 +209,21 @@ proc session_heading {handle title} {
         puts $handle "constraint: $line"
     }
 }
+
+# failures and verdict into the report and onto the terminal, then the
+# session's exit status
+proc end_session {handle report failures} {
+    global session_start
+    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+    foreach failure $failures {
+        puts $handle "fail: $failure"
+    }
+    puts $handle "session time [expr {[clock seconds] - $session_start}] s"
+    puts $handle "[file rootname [file tail $report]]: $verdict"
+    close $handle
+    foreach failure $failures {
+        puts "fail: $failure"
+    }
+    puts "[file rootname [file tail $report]]: $verdict, report $report"
+    exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}

@@ -119,12 +119,15 @@ The specification allows a static IR drop of 3% on each rail in all. It is
 shared between the levels because their drops add: 0.5% inside the lane and
 2.5% in the top, over and above the drop outside the engine's bump points.
 
-==============  =====  ===========================  ========================
-Level           Share  Measured drop                Run
-==============  =====  ===========================  ========================
-``pce_lane``    0.5%   0.409% VDD, 0.390% VSS    lane closure, 4a456a6  
-``pce_top``     2.5%   @FIGURE:top_ir_drop_pct@     @FIGURE:top_ir_run@
-==============  =====  ===========================  ========================
+==============  =====  =========================  =========================
+Level           Share  Measured drop              Run
+==============  =====  =========================  =========================
+``pce_lane``    0.5%   0.409% VDD, 0.390% VSS     lane closure, 4a456a6
+``pce_top``     2.5%   4.30% VDD, 4.45% VSS       top closure, fffcf9d
+==============  =====  =========================  =========================
+
+The top misses its share, so the engine as routed does not meet the 3%
+(4.71% on VDD and 4.84% on VSS in all).
 
 Power on the testbench's sustained workload, at TT, is given in the
 implementation plan, section "Power by level".
@@ -229,7 +232,8 @@ buffers alone, so their spine side also holds the top port's own budget
 
 
 
-@FIGURE:port_budget_table@
+The table of the top closure run is not yet in this document. ``make
+port_budgets`` writes it into ``build/pce_top/reports/port_budgets.rst``.
 
 
 Clock tree of the top
@@ -249,36 +253,58 @@ trunk       ``BUFx12f`` buffers every 50 um up the spine's centre line,
 root        midway between the lowest and highest lane ``clk`` pins, on
             the die's centre line
 spine       a root buffer feeding the tree builder's tree of the spine's
-            flops (``BUFx4``, ``BUFx8``, ``BUFx12``, one every 30 um)
+            flops (``BUFx4``, ``BUFx8``, ``BUFx12``, one every 30 um,
+            clusters of at most 12 sinks in 30 um), drivers over 45 ps
+            upsized or split, and a ``BUFx2`` in front of the highest
+            tree cell whose whole subtree is early
 H-tree      a root buffer feeding a bar east and west to a branch buffer
-            4 um inside each pair's pin edge, and a tap buffer beside each
-            lane's ``clk`` pin
+            at each pair's pin edge, and a tap buffer beside each lane's
+            ``clk`` pin, outside the lane's halo
 latency     ``BUFx12f`` delay buffers at the root on the spine branch or
-            the H-tree, until the mean arrivals at the spine's flops and at
-            the lanes' flops at SS are within half a buffer
+            the H-tree, until the middles of the arrival ranges of the
+            spine's flops and the lanes' flops at SS are within half a
+            buffer
 ==========  ===========================================================
 
 The plan routes the trunk and H-tree on M7 and the reserved M6 tracks. The
-layout of commit d752516 has them on M4 and M5 (see `Known limits`_). The
+router holds every clock net that feeds only buffers and gates to M6 and
+M7, but in the layout of commit fffcf9d the west branch and the middle of
+the trunk run on M5, because the west branch stands on a pair of M7 supply
+straps (see `Known limits`_). The
 measured arrivals at each tap and the insertion at the flops, from ``make
 clock_check clock_table`` on the final layout, are:
 
-@FIGURE:clock_table@
+=========  ======  ======  ======  ======  ======  ======
+branch     corner     tap   flops     min    mean     max
+=========  ======  ======  ======  ======  ======  ======
+u_lane0    slow     246.2    4470   440.1   453.1   466.9
+u_lane1    slow     245.7    4470   439.7   452.6   466.5
+u_lane2    slow     252.3    4470   446.4   459.3   473.2
+u_lane3    slow     254.6    4470   448.7   461.6   475.5
+spine      slow         -   12003   449.8   470.8   495.3
+u_lane0    fast     154.9    4470   268.2   278.7   288.5
+u_lane1    fast     154.5    4470   267.8   278.3   288.0
+u_lane2    fast     159.8    4470   273.2   283.7   293.4
+u_lane3    fast     161.8    4470   275.2   285.7   295.5
+spine      fast         -   12003   271.4   285.2   302.2
+=========  ======  ======  ======  ======  ======  ======
 
-Tap spread at SS and FF: @FIGURE:tap_spread_slow_ps@ and
-@FIGURE:tap_spread_fast_ps@ ps (limit 15). Flop skew across both levels:
-@FIGURE:flop_skew_slow_ps@ and @FIGURE:flop_skew_fast_ps@ ps (limit 100).
-Largest insertion: @FIGURE:insertion_max_slow_ps@ ps at SS (limit 600).
+Tap spread at SS and FF: 8.8 and 7.4 ps (limit 15). Flop skew across both
+levels: 55.6 and 34.5 ps (limit 100). Largest insertion: 495.3 ps at SS
+(limit 600). The figures are from the top closure run (commit fffcf9d).
 
 
 Known limits
 ------------
 
-- The engine is not signed off. Setup is missed at SS in mode ``func`` and
-  hold at FF on one vertex-port input path in the layout of commit d752516.
-- The top's static IR drop has not been measured, because the clock tree's
-  own buffers in that layout have their supply pins on no net.
-- The trunk and H-tree are routed on M4 and M5, not on M7 and M6.
+- The engine is not signed off. In the layout of commit fffcf9d setup is
+  missed by 12.5 ps at SS in mode ``func``, six placement-buffer outputs
+  exceed the slew limit, and flat timing misses hold by 0.9 ps at SS on
+  the input ``vtx_data[114]``.
+- The top's static IR drop is 4.30% on VDD and 4.45% on VSS, over its
+  2.5% share.
+- The west branch of the H-tree and the middle of its trunk are routed on
+  M5, not on M7.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%

@@ -22,6 +22,17 @@ separately.
      - Placed area (um2)
      - Die (um)
      - Record
+   * - ``pce_top``
+     - fffcf9d
+     - routed, GDS (ECO stage not run), whole sign-off run: FAIL
+     - -12.5
+     - -66.8
+     - +9.7 / met
+     - 0
+     - see record
+     - 9,420 (cells after routing)
+     - 233.23 x 356.13
+     - `Top closure run <top_closure.rst>`_
    * - ``pce_lane``
      - 4a456a6
      - routed, GDS, whole sign-off run: PASS

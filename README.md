@@ -10,49 +10,54 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_small.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run. The misses are listed under Open items and in
-`signoff/pending`. The RTL is frozen (see the implementation plan, section
-"RTL freeze").
+The design is **not signed off**. The lane signs off (SIGNOFF PASS, lane
+closure run at commit 4a456a6). The top is routed to GDS and misses setup by
+12.5 ps, slew at 6 pins and static IR drop, and its ECO stage was not run on
+the layout (top closure run at commit fffcf9d). Release 1.0 has not been
+made. The misses are listed under Open items and in `signoff/pending`. The
+RTL is frozen (see the implementation plan, section "RTL freeze"), with two
+changes for timing since, each named in its run record.
 
 ## Targets
 
-Measured figures come from the lane's run at commit b937ebd and the top's
-at commit d752516 unless the last column names another, each with its
-record under `runs/` (see [runs/runs.rst](runs/runs.rst)). Routed figures
-are signoff's, on extracted parasitics, unless the row names the project's
-own scripts.
+Measured figures come from the lane's run at commit 4a456a6 and the top's
+at commit fffcf9d, each with its record under `runs/` (see
+[runs/runs.rst](runs/runs.rst)). Routed figures are signoff's, on extracted
+parasitics, unless the row names the project's own scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +58.3 ps; top -31.4 ps, 202 endpoints: **missed** | [lane rebuilt](runs/lane_rebuilt.rst), b937ebd; [top routed](runs/top_routed.rst), d752516 |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +26.6 / +8.7 ps (SS / FF); top +16.9 / -1.3 ps, one `vtx_data` input at FF: **missed** | as above |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top -12.5 ps, 16 endpoints: **missed** | [lane closure](runs/lane_closure.rst), 4a456a6; [top closure](runs/top_closure.rst), fffcf9d |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top met | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
 | Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh`, in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 26,575 placed | [lane rebuilt](runs/lane_rebuilt.rst), b937ebd |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 141,000) | 49,863 synthesised, 47,008 logic; that run judged it against the former setting of 28,000, and the size check has not been run against 94,000 since | [top routed](runs/top_routed.rst), d752516, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505, 64.0% final | [lane rebuilt](runs/lane_rebuilt.rst), b937ebd |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,058 um2) | [top routed](runs/top_routed.rst), d752516 |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion at most 468 / 297 ps (SS / FF), skew 95.8 / 60.9 ps, tap spread 7.5 / 6.0 ps | [top routed](runs/top_routed.rst), d752516, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | lane passes both; top: 9 of 11,977 register clock pins over at TT (63.0 ps), and 87 tree pins over at SS (97.5 ps): **missed** | as above |
-| SLVT share | at most 35% of cells | lane 0.03%; top 3.16% | `scripts/cell_shares.tcl` |
-| Hold buffers | under 10% of cell area | lane 9.93%; top 9.31% | `scripts/cell_shares.tcl` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.509% on VSS: **over**; top not measured (the clock tree's own buffers had unconnected supply pins) | sign-off runs, b937ebd and d752516 |
-| Flat timing | setup and hold met across both levels | hold met in both modes at SS and FF; setup -31.4 ps at SS in `func`, -22.3 ps on lane-to-spine paths: **missed** | `scripts/flat_timing.tcl` |
-| Lane port budgets | spine 566 ps, lane 347 ps in `func` (the lane's SDC) | worst share of each side at SS and FF: @FIGURE:port_budget_worst@ | `make port_budgets` |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.1 mW, at TT on the workload (estimates) | sign-off runs, b937ebd and d752516 |
-| Scan | every chain shifts | lane 4 chains pass; top 20 chains pass | `tests/scan/run.sh` |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | [lane closure](runs/lane_closure.rst), 4a456a6 |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,433 logic cells with the two timing changes; size check passes; 61,469 cells after routing | [top closure](runs/top_closure.rst), fffcf9d, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | [lane closure](runs/lane_closure.rst), 4a456a6 |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,058 um2) | [top closure](runs/top_closure.rst), fffcf9d |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion at most 495 / 302 ps (SS / FF), skew 55.6 / 34.5 ps, tap spread 8.8 / 7.4 ps | [top closure](runs/top_closure.rst), `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst tree pin 53.8 ps at SS | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 20 of 257 shapes on M5 (west branch over an M7 strap pair, middle of the trunk): **missed** | `scripts/htree_layers.tcl`, [clock nets](runs/pce_top_clock_nets.png) |
+| Hold buffers | under 10% of cell area | lane 3.3%; top 3.4% (the flow's routed reports) | lane and top closure runs |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 4.30% VDD, 4.45% VSS, sum 4.71 / 4.84%: **missed** | sign-off runs, 4a456a6 and fffcf9d |
+| Flat timing | setup and hold met across both levels | setup -27.8 ps at SS in `func` (top `scan_in[11]` into lane 1), lanes to spine -9.4 ps; hold -0.9 / -0.2 ps at SS / FF on `vtx_data[114]`; mode `shift` passes: **missed** | `scripts/flat_timing.tcl`, fffcf9d |
+| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | table in the integration notes, section "Port budgets" | `make port_budgets`, fffcf9d |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW at TT on the workload (estimate) | lane sign-off run, 4a456a6 |
+| Scan | every chain shifts | see the top closure run | `tests/scan/run.sh` |
 | Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh`, in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | in CI |
-| Sign-off | SIGNOFF PASS at both levels | lane: OPEN, ir alone open (27 checks pass); top: FAIL, 20 checks pass, 7 fail (structure, grid, ir, drc, slack, clocks, electrical), size and levels open | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 | [mutants](runs/mutants.rst), lane closure run |
+| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: fails on slack, electrical and ir (see the top closure run) | sign-off runs |
 
 ## Closed and open
 
-Closed: the function checks at both levels (design, bench, coverage, mutants),
-throughput, latency, reset, scan shift, the lane's outline and size, cell
-shares, clock insertion,
-skew and tap spread, flat hold, and every check of the lane's sign-off run
-but ir. Open: the items below, each also in `signoff/pending`.
+Closed: the lane's whole sign-off run (SIGNOFF PASS), the function checks at
+both levels (design, bench, coverage, mutants), throughput, latency, reset,
+the outlines and sizes, hold buffers, the clock tree across both levels
+(insertion, skew, tap spread, slew at every tree pin), and at the top the
+grid, hold, clock, structure and DRC-rule classes that failed before. Open:
+the items below, each also in `signoff/pending` where signoff or an own
+check judges it.
 
 ## Estimates
 
@@ -137,23 +142,24 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- The lane's static IR drop on VSS is 0.509% against 0.5%.
-- The top misses setup by 31.4 ps at SS (202 endpoints) and hold by 1.3 ps at
-  FF on one input path; an ECO stage on the routed database is still to be
-  written.
-- The top's spine tree has branch nets of up to 26 leaf buffers: 9 register
-  clock pins read 63 ps at TT (limit 60), and 87 tree pins exceed the SDC's
-  60 ps at SS.
-- The top's trunk and H-tree buffers have their supply pins on no net, so
-  the top's grid check fails and its IR drop is not measured. The tree
-  script is fixed; the layout predates the fix.
-- 309 DRC markers (M4.W.3) lie at a lane register file, where the new M5
-  straps meet its M4 bars.
-- The routed scan-enable tree leaves 10 to 41 pins over the Liberty slew
-  limit. The tree is now built by script, which this layout predates.
-- The trunk and H-tree are routed on M4 and M5, not on M7 and M6.
-- The top's size check has not been run against the corrected setting of
-  94,000 cells.
+- The top misses setup by 12.5 ps at SS (16 endpoints, in the distributor)
+  and slew at 6 placement-buffer outputs (0.350 ns against 0.32). The ECO
+  stage, whose reroute takes as long as the detailed route, was not run on
+  this layout, and the GDS was made from the routed database copied as its
+  output, so it is not what `make` alone rebuilds.
+- The top's static IR drop is 4.30% on VDD and 4.45% on VSS against 2.5%,
+  worst inside a lane; the cause has not been read.
+- Flat timing misses setup by 27.8 ps (top `scan_in[11]` to lane 1's first
+  scan flop in mode `func`) and 9.4 ps (lanes' `res_token` to the result
+  FIFOs' entry gates), and hold by 0.9 ps at SS and 0.2 ps at FF on
+  `vtx_data[114]`.
+- The H-tree's west branch and the middle of its trunk are routed on M5:
+  the branch stands on a pair of M7 supply straps.
+- The lane's drc check reads 36 of its 96 windows; that the register-file
+  bars are clean everywhere rests on the top's drc and on one deck run.
+- Surviving mutants argued unobservable, not caught: top 5 and 22, lane 20
+  and 106 (runs/mutants.rst).
 - The top's Liberty views carry no supply pins, and its abstract declares no
   symmetry, so each copy in the GPU is placed in R0.
-- `make signoff` has not been run end to end from a clean checkout.
+- `make signoff` has not been run end to end from a clean checkout, and
+  release 1.0 has not been made.

@@ -99,9 +99,28 @@ to take it as built (``-o build/pce_top/12_eco.odb``), so this GDS is not
 what ``make`` alone rebuilds.
 
 
+Sign-off run
+------------
+
+``signoff run`` ended SIGNOFF FAIL with 23 checks passing, among them lvs,
+routing, gatesim, bench, mutants (28 of 30, 20 of 20), structure, size and
+levels. Setup (above) failed under its pending row. Grid, drc and clocks
+failed only because rows in ``signoff/pending`` had nothing left under them
+(``fail pending/...: nothing fails under the pending row``): the tree's
+supply pins, the M4.W.3 markers (none in the 173 windows that the deck
+drew, 309 before) and the clock-pin slew at TT. Those rows and the top's
+hold row were removed. Electrical and ir were open. The run was not
+repeated with the new pending list.
+
+Own checks (``make own_checks``): cell shares pass at both levels (SLVT
+3.47%, hold buffers 3.35% at the top), the clock check passes at both
+levels in both modes and corners, all 20 chains of the top and 4 of the
+lane shift, the reset and latency checks pass; flat timing fails in mode
+``func`` and passes in ``shift``, and the H-tree layer check fails.
+
 Not checked
 -----------
 
-The drc and mutants checks of the sign-off run are given in the runs table
-if they finished before this record was written. The top's LEF and
-Liberty were rebuilt (``make DESIGN=pce_top views``) but not read further.
+The top's LEF and Liberty were rebuilt (``make DESIGN=pce_top views``) but
+not read further. The slew misses and the IR drop's build-up were not
+analysed.

@@ -28,7 +28,7 @@ parasitics, unless the row names the project's own scripts.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top -12.5 ps, 16 endpoints: **missed** | [lane closure](runs/lane_closure.rst), 4a456a6; [top closure](runs/top_closure.rst), fffcf9d |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top met | as above |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top +9.7 / +0.1 ps | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
 | Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh`, in CI |
 | Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | [lane closure](runs/lane_closure.rst), 4a456a6 |
@@ -38,16 +38,17 @@ parasitics, unless the row names the project's own scripts.
 | Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion at most 495 / 302 ps (SS / FF), skew 55.6 / 34.5 ps, tap spread 8.8 / 7.4 ps | [top closure](runs/top_closure.rst), `scripts/clock_check.tcl` |
 | Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst tree pin 53.8 ps at SS | as above |
 | H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 20 of 257 shapes on M5 (west branch over an M7 strap pair, middle of the trunk): **missed** | `scripts/htree_layers.tcl`, [clock nets](runs/pce_top_clock_nets.png) |
-| Hold buffers | under 10% of cell area | lane 3.3%; top 3.4% (the flow's routed reports) | lane and top closure runs |
+| SLVT share | at most 35% of cells | lane 0.00%; top 3.47% | `scripts/cell_shares.tcl`, fffcf9d |
+| Hold buffers | under 10% of cell area | lane 3.32%; top 3.35% | `scripts/cell_shares.tcl`, fffcf9d |
 | Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 4.30% VDD, 4.45% VSS, sum 4.71 / 4.84%: **missed** | sign-off runs, 4a456a6 and fffcf9d |
 | Flat timing | setup and hold met across both levels | setup -27.8 ps at SS in `func` (top `scan_in[11]` into lane 1), lanes to spine -9.4 ps; hold -0.9 / -0.2 ps at SS / FF on `vtx_data[114]`; mode `shift` passes: **missed** | `scripts/flat_timing.tcl`, fffcf9d |
 | Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | table in the integration notes, section "Port budgets" | `make port_budgets`, fffcf9d |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW at TT on the workload (estimate) | lane sign-off run, 4a456a6 |
-| Scan | every chain shifts | see the top closure run | `tests/scan/run.sh` |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | sign-off runs, 4a456a6 and fffcf9d |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, fffcf9d |
 | Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh`, in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 | [mutants](runs/mutants.rst), lane closure run |
-| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: fails on slack, electrical and ir (see the top closure run) | sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: FAIL, 23 checks pass; setup, slew and IR drop miss, and three pending rows that nothing failed under made grid, drc and clocks fail (removed since) | sign-off runs |
 
 ## Closed and open
 

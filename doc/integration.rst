@@ -198,9 +198,12 @@ every flop shifts.
 Port budgets of the lane
 ------------------------
 
-Every lane port is registered on both sides. In mode ``func`` the lane's SDC
-gives the spine 60% of the period (566 ps) in each direction, and the lane
-keeps the 347 ps left after setup uncertainty. In mode ``shift`` the spine
+Every lane input is registered at the lane's edge, and every output leaves a
+register there. In mode ``func`` the lane's SDC gives the spine 60% of the
+period (566 ps) in each direction, and the lane keeps the 347 ps left after
+setup uncertainty. The results are the exception: an empty result FIFO at
+the spine passes them straight into the prefix sum, so the spine takes
+700 ps of them and the lane 213 ps. In mode ``shift`` the spine
 takes 40% of the period. Minimum delays are 0 on both sides.
 
 =====================================  =====  ======  ======  ======  ======
@@ -209,7 +212,7 @@ Group                                  Dir    Spine   Lane    Spine   Lane
 =====================================  =====  ======  ======  ======  ======
 index to lane (``tri_*``)              in     566     347     4,000   5,970
 vertex write broadcast (``vw_*``)      in     566     347     4,000   5,970
-results (``res_*``)                    out    566     347     4,000   5,970
+results (``res_*``)                    out    700     213     4,000   5,970
 queue credits (``tri_credit``)         out    566     347     4,000   5,970
 result credits (``res_credit``)        in     566     347     4,000   5,970
 scan (``scan_en``, ``scan_in``)        in     566     347     4,000   5,970
@@ -232,8 +235,52 @@ buffers alone, so their spine side also holds the top port's own budget
 
 
 
-The table of the top closure run is not yet in this document. ``make
-port_budgets`` writes it into ``build/pce_top/reports/port_budgets.rst``.
+The worst shares in the top closure run (commit fffcf9d), in ps, negative
+where a side overruns its budget:
+
+======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
+group                   dir     mode    corner  pins   budget  budget  setup     setup     setup     hold      hold      hold
+                                                       spine   lane    spine     lane      flat      spine     lane      flat
+======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
+index to lane           in      func    slow      408     566     347     299.7     116.0     419.7      29.0      81.4     112.3
+vertex write broadcast  in      func    slow      472     566     347     159.8      16.0     204.3      62.2     101.0     188.1
+results                 out     func    slow      400     700     213     -79.8      41.7      -9.4      -8.9      46.4      42.1
+credits to spine        out     func    slow        4     566     347     420.4     178.7     605.9      -8.1      71.4      66.6
+credits to lane         in      func    slow        4     566     347     322.0     116.2     453.4     105.4     105.3     210.7
+scan                    in      func    slow       20     566     347     -46.2      -8.2     -27.8      20.4      75.1      97.1
+scan                    out     func    slow       16     566     347     -20.2     147.4     143.2      78.6      70.4     152.4
+reset                   in      func    slow        4     566     347     286.7     139.8     426.8     140.3     130.9     271.2
+index to lane           in      func    fast      408     566     347     429.4     227.3     659.2       9.8      32.3      43.0
+vertex write broadcast  in      func    fast      472     566     347     307.8     152.2     463.8      29.9      43.3      88.4
+results                 out     func    fast      400     700     213     238.9     124.3     374.8      -0.2      19.6      21.1
+credits to spine        out     func    fast        4     566     347     490.2     256.4     748.1      -2.0      34.4      32.8
+credits to lane         in      func    fast        4     566     347     431.6     224.3     655.9      48.7      41.2      89.9
+scan                    in      func    fast       20     566     347      27.7     143.3     171.0      12.9      36.6      50.0
+scan                    out     func    fast       16     566     347      43.5     238.5     291.7      47.2      31.6      81.0
+reset                   in      func    fast        4     566     347     414.3     220.7     635.4      78.0      58.6     136.6
+index to lane           in      shift   slow      408    4000    5970    3730.6    5742.1    9476.7      32.0      78.3     112.3
+vertex write broadcast  in      shift   slow      472    4000    5970    3590.8    5642.0    9261.3      65.3      98.0     188.1
+results                 out     shift   slow      400    4000    5970    3223.3    5821.5    9047.6      44.6      52.8     107.2
+credits to spine        out     shift   slow        4    4000    5970    3857.5    5798.6    9662.9     -11.1      74.4      66.6
+credits to lane         in      shift   slow        4    4000    5970    3753.0    5742.3    9510.4     108.4     102.3     210.7
+scan                    in      shift   slow       20    4000    5970    -230.7    5617.9    5413.7      23.1      78.9     108.1
+scan                    out     shift   slow       16    4000    5970    -213.3    5767.3    5570.1      75.8      73.5     152.6
+reset                   in      shift   slow        4    4000    5970    3717.6    5765.8    9483.8     143.3     127.9     271.2
+index to lane           in      shift   fast      408    4000    5970    3863.6    5850.1    9716.1       9.6      32.4      43.0
+vertex write broadcast  in      shift   fast      472    4000    5970    3741.9    5775.0    9520.8      29.8      43.4      88.4
+results                 out     shift   fast      400    4000    5970    3538.7    5892.5    9431.8      31.0      21.5      55.5
+credits to spine        out     shift   fast        4    4000    5970    3924.0    5879.6    9805.1      -1.9      34.2      32.8
+credits to lane         in      shift   fast        4    4000    5970    3865.7    5847.2    9712.9      48.5      41.4      89.9
+scan                    in      shift   fast       20    4000    5970    -161.3    5766.1    5604.8      13.3      39.1      58.1
+scan                    out     shift   fast       16    4000    5970    -145.1    5861.7    5726.3      46.8      31.4      80.4
+reset                   in      shift   fast        4    4000    5970    3848.5    5843.5    9692.4      77.9      58.7     136.6
+======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
+
+The spine side overruns on the results at SS (-79.8 ps, through the result
+FIFOs' entry gates), and on the scan inputs, whose spine side holds the
+top port's budget too. The spine's hold shares of the results and credits
+are slightly negative at both corners, while every flat hold slack through
+the lane pins is positive.
 
 
 Clock tree of the top

@@ -106,6 +106,14 @@ set rows {}
 set failures {}
 foreach {group direction patterns} $port_groups {
     set started [clock seconds]
+
+    # the results pass the spine's empty result FIFOs into the prefix sum,
+    # so the top takes 700 ps of them
+    set spine_budget [dict get {func 566.0 shift 4000.0} $mode]
+    if {$group eq "results" && $mode eq "func"} {
+        set spine_budget 700.0
+    }
+    set lane_budget [expr {$period - $setup_uncertainty - $spine_budget}]
     set pins {}
     foreach lane $lanes {
         foreach pattern $patterns {
@@ -147,7 +155,7 @@ foreach {group direction patterns} $port_groups {
     foreach key {setup,spine setup,lane setup,flat hold,spine hold,lane hold,flat} {
         lappend cells [expr {[dict exists $worst $key] ? [format %.1f [lindex [dict get $worst $key] 0]] : "none"}]
     }
-    lappend rows [list $group $direction [llength $pins] {*}$cells]
+    lappend rows [list $group $direction [llength $pins] $spine_budget $lane_budget {*}$cells]
     puts $handle [format "\n%s (%s), %d pins, %d paths (%d s)" \
         $group $direction [llength $pins] $paths [expr {[clock seconds] - $started}]]
     dict for {key value} $worst {
@@ -160,7 +168,7 @@ foreach {group direction patterns} $port_groups {
 set table $reports/port_budgets_${mode}_$corner.rst
 set rst [open $table w]
 foreach row $rows {
-    lassign $row group direction count setup_spine setup_lane setup_flat hold_spine hold_lane hold_flat
+    lassign $row group direction count spine_budget lane_budget setup_spine setup_lane setup_flat hold_spine hold_lane hold_flat
     set line [format "%-22s  %-6s  %-6s  %-6s  %5d  %6.0f  %6.0f  %8s  %8s  %8s  %8s  %8s  %8s" \
         $group $direction $mode $corner $count $spine_budget $lane_budget \
         $setup_spine $setup_lane $setup_flat $hold_spine $hold_lane $hold_flat]

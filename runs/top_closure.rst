@@ -109,8 +109,19 @@ failed only because rows in ``signoff/pending`` had nothing left under them
 (``fail pending/...: nothing fails under the pending row``): the tree's
 supply pins, the M4.W.3 markers (none in the 173 windows that the deck
 drew, 309 before) and the clock-pin slew at TT. Those rows and the top's
-hold row were removed. Electrical and ir were open. The run was not
-repeated with the new pending list.
+hold row were removed. Electrical and ir were open. With the new pending
+list, ``signoff run --only grid,drc,clocks,slack,ir,electrical`` on the same
+layout gave::
+
+    OPEN  electrical   11 of 13 items passed, 138 s
+    OPEN  slack        35 of 36 items passed, 139 s
+    PASS  grid         7 of 7 items passed, 145 s
+    OPEN  ir           0 of 2 items passed, 488 s
+    PASS  clocks       10 of 10 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 1000 s
+
+so every check that fails is now on the pending list. A whole run was not
+repeated.
 
 Own checks (``make own_checks``): cell shares pass at both levels (SLVT
 3.47%, hold buffers 3.35% at the top), the clock check passes at both

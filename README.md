@@ -48,7 +48,7 @@ parasitics, unless the row names the project's own scripts.
 | Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh`, in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 | [mutants](runs/mutants.rst), lane closure run |
-| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: FAIL, 23 checks pass; setup, slew and IR drop miss, and three pending rows that nothing failed under made grid, drc and clocks fail (removed since) | sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: FAIL in the whole run, 23 checks pass, with grid, drc and clocks failing only on stale pending rows; with those removed, a run of the six timing and layout groups leaves slack, electrical and ir open and nothing else failing | sign-off runs |
 
 ## Closed and open
 

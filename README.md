@@ -29,25 +29,25 @@ parasitics, unless the row names the project's own scripts.
 |---|---|---|---|
 | Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top -12.5 ps, 16 endpoints: **missed** | [lane closure](runs/lane_closure.rst), 4a456a6; [top closure](runs/top_closure.rst), fffcf9d |
 | Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top +9.7 / +0.1 ps | as above |
-| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh`, in CI |
+| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in the sign-off runs of 4a456a6 (lane) and fffcf9d (top), and in CI |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks` on fffcf9d, and in CI |
 | Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | [lane closure](runs/lane_closure.rst), 4a456a6 |
 | Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,433 logic cells with the two timing changes; size check passes; 61,469 cells after routing | [top closure](runs/top_closure.rst), fffcf9d, with the correction in the implementation plan, section "Cell counts" |
 | Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | [lane closure](runs/lane_closure.rst), 4a456a6 |
 | Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,058 um2) | [top closure](runs/top_closure.rst), fffcf9d |
 | Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion at most 495 / 302 ps (SS / FF), skew 55.6 / 34.5 ps, tap spread 8.8 / 7.4 ps | [top closure](runs/top_closure.rst), `scripts/clock_check.tcl` |
 | Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst tree pin 53.8 ps at SS | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 20 of 257 shapes on M5 (west branch over an M7 strap pair, middle of the trunk): **missed** | `scripts/htree_layers.tcl`, [clock nets](runs/pce_top_clock_nets.png) |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 20 of 257 shapes on M5 (west branch over an M7 strap pair, middle of the trunk): **missed** | `scripts/htree_layers.tcl` on fffcf9d, [clock nets](runs/pce_top_clock_nets.png) |
 | SLVT share | at most 35% of cells | lane 0.00%; top 3.47% | `scripts/cell_shares.tcl`, fffcf9d |
 | Hold buffers | under 10% of cell area | lane 3.32%; top 3.35% | `scripts/cell_shares.tcl`, fffcf9d |
 | Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 4.30% VDD, 4.45% VSS, sum 4.71 / 4.84%: **missed** | sign-off runs, 4a456a6 and fffcf9d |
 | Flat timing | setup and hold met across both levels | setup -27.8 ps at SS in `func` (top `scan_in[11]` into lane 1), lanes to spine -9.4 ps; hold -0.9 / -0.2 ps at SS / FF on `vtx_data[114]`; mode `shift` passes: **missed** | `scripts/flat_timing.tcl`, fffcf9d |
-| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | table in the integration notes, section "Port budgets" | `make port_budgets`, fffcf9d |
+| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | the spine side overruns the results by 79.8 ps at SS and the scan inputs by 46.2 ps; hold shares of the spine side down to -8.9 ps while every flat hold slack is positive: **missed** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, fffcf9d |
 | Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | sign-off runs, 4a456a6 and fffcf9d |
 | Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, fffcf9d |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh`, in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | in CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20 | [mutants](runs/mutants.rst), lane closure run |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks` on fffcf9d, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs of 4a456a6 and fffcf9d, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); sign-off runs of 4a456a6 and fffcf9d |
 | Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: FAIL in the whole run, 23 checks pass, with grid, drc and clocks failing only on stale pending rows; with those removed, a run of the six timing and layout groups leaves slack, electrical and ir open and nothing else failing | sign-off runs |
 
 ## Closed and open
@@ -154,6 +154,9 @@ are in [runs/mutants.rst](runs/mutants.rst).
   scan flop in mode `func`) and 9.4 ps (lanes' `res_token` to the result
   FIFOs' entry gates), and hold by 0.9 ps at SS and 0.2 ps at FF on
   `vtx_data[114]`.
+- The lane's port budgets are overrun on the spine side: the results by
+  79.8 ps at SS (through the result FIFOs' entry gates) and the scan inputs
+  by 46.2 ps.
 - The H-tree's west branch and the middle of its trunk are routed on M5:
   the branch stands on a pair of M7 supply straps.
 - The lane's drc check reads 36 of its 96 windows; that the register-file

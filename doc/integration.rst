@@ -107,13 +107,18 @@ M8     horizontal  1.6 um  21.6 um  16 of VDD and 17 of VSS, over its
                                     width
 =====  ==========  ======  =======  ====================================
 
-The engine is fed from a bump grid on M9. Its feed points, one on every M9
-strap of each rail every 34.56 um along it (110 a rail), are listed in
-``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl`` from the
-power grid, and appear in the abstract as ``CLASS BUMP`` ports of ``VDD`` and
-``VSS``, each a square of the strap's width. The GPU's bumps must land on
-these points in both copies, since the engine's static IR figure was
-computed with its supply applied there and nowhere else.
+The engine is fed from a bump array on M9. Its columns stand over the 11
+pairs of M9 straps, 21.6 um apart, and its rows are 17.28 um apart. The
+rails alternate along each column and from column to column, so each rail
+has 110 bumps, one in every 21.6 x 34.56 um, and no two bumps are closer
+than 17.28 um. A bump is taken as a 12 um pad joined to the M9 strap of its
+own rail under it. Its feed points, every 0.8 um along that strap over the
+pad, are listed in ``signoff/pce_top.bumps.toml``, written by
+``scripts/bumps.tcl`` from the power grid, and each point appears in the
+abstract as a ``CLASS BUMP`` port of ``VDD`` or ``VSS``, a square of the
+strap's width. The GPU's bumps must land on these pads in both copies,
+since the engine's static IR figure was computed with its supply applied
+there and nowhere else.
 
 The specification allows a static IR drop of 3% on each rail in all. It is
 shared between the levels because their drops add: 0.5% inside the lane and

@@ -434,8 +434,19 @@ as grid shapes too. Without them each V4 landing would stand alone in the
 GDS, 96 nm tall, which breaks the M4 width rule (M4.W.3). The top has M1 and M2 rails, M5 and M6 straps in the spine and
 the strip, M7 straps upright over the whole die, which cross the lanes' M6
 pins, and M8 and M9 straps over the whole die. The top is fed from bumps on
-M9 (``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): a bump
-on every M9 strap of each rail every 34.56 um along it.
+M9 (``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): an
+array of 12 um pads, 21.6 um apart across the M9 strap pairs and 17.28 um
+apart along them, with the rails alternating, so that each rail has a bump
+in every 21.6 x 34.56 um. Each pad feeds the strap of its rail under it
+over its whole width.
+
+The lane's abstract states its M6 supply pins as segments of one M5 pitch
+(2.16 um), laid over each strap. The top's IR analysis draws a hardened
+block's current at the centre of each pin shape, and with one shape a strap
+the lane's whole current entered each strap at its middle, up to 5.4 um of
+M6 from the nearest M7 cut. On the layout of the top closure run that put
+the drop at the lanes at 3.4% on VDD, and with the segments it was 1.2%
+(diagnostic runs in ``runs/top_ir.rst``).
 
 Clock
 ~~~~~

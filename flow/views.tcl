@@ -60,6 +60,51 @@ if {$view eq "lef"} {
 
     write_abstract_lef $results/$design.lef
 
+    # supply pins of the lane
+    # The lane takes its current from each M6 supply pin at every M5 strap
+    # that crosses it, along the pin's whole length. The top's IR analysis
+    # draws a hardened block's current at the centre of each of its pin
+    # shapes, so a pin written as one strap-long shape had all of a strap's
+    # current enter at its middle, 5 um of thin M6 from the nearest M7 cut
+    # (4.3% on VDD where the lane draws 1.2% as segments). Each long M6
+    # shape is therefore repeated as segments of one M5 pitch, laid over
+    # it, so that the abstract states where the current enters. The union
+    # of the shapes, which routing and the grid see, is unchanged.
+    if {$design eq "pce_lane"} {
+        set handle [open $results/$design.lef]
+        set lef [read $handle]
+        close $handle
+        set segment [expr {$m5_strap_pitch}]
+        set output {}
+        set pin ""
+        set layer ""
+        set segments 0
+        foreach line [split $lef \n] {
+            lappend output $line
+            if {[regexp {^  PIN (\S+)} $line -> name]} {
+                set pin $name
+            } elseif {[regexp {^  END (\S+)} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> name]} {
+                set layer $name
+            } elseif {$pin in {VDD VSS} && $layer eq "M6"
+                      && [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]
+                      && $x1 - $x0 > 2 * $segment} {
+                for {set x $x0} {$x < $x1 - 1e-6} {set x [expr {$x + $segment}]} {
+                    lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $y0 [expr {min($x + $segment, $x1)}] $y1]
+                    incr segments
+                }
+            }
+        }
+        if {!$segments} {
+            error "views: no M6 supply pin of the lane to write as segments"
+        }
+        set handle [open $results/$design.lef w]
+        puts -nonewline $handle [join $output \n]
+        close $handle
+        utl::report "views: lane supply pins written with $segments segments"
+    }
+
     # bump points of the top
     # Each point of the sign-off bump list becomes a bump port of its
     # supply, a square of the M9 strap's width under the bump, so that the

@@ -181,6 +181,9 @@ $(BUILD)/10_cts.odb: $(STAMPS)/10_cts.hash
 	$(call run,$(OPENROAD) $(call script,cts))
 
 # 11 global route and repair
+ifeq ($(DESIGN),pce_top)
+$(STAMPS)/11_groute.hash: flow/clock_layers.tcl
+endif
 $(STAMPS)/11_groute.hash: $(BUILD)/10_cts.odb $(call script,global_route) flow/stage_report.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/11_groute.odb: $(STAMPS)/11_groute.hash
@@ -193,7 +196,7 @@ $(BUILD)/12_route.odb: $(STAMPS)/12_route.hash
 	$(call run,$(OPENROAD) $(call script,detail_route))
 
 # 12 eco: repair and reroute what the routed layout still misses
-$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) $(COMMON) FORCE
+$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) flow/clock_layers.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/12_eco.odb: $(STAMPS)/12_eco.hash
 	$(call run,$(OPENROAD) $(call script,eco))

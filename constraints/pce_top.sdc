@@ -78,4 +78,14 @@ port_budget vtx_* [dict get [list func 380 shift $other] $mode]
 port_budget axi_* [dict get [list func 470 shift $other] $mode]
 
 # reset, scan and completion
-port_budget {rst_n scan_* done_*} $other
+port_budget {rst_n scan_en scan_out* done_*} $other
+
+# scan inputs
+# scan_en holds every scan flop on its D input in mode func, so the scan
+# inputs carry nothing there, and in mode shift their minimum delay of 0
+# calls for hold buffers. Their func budget is 20% of the period rather than
+# 40%, so that those buffers and the wire to the lanes still fit in the 566
+# ps that the lanes leave the top (at 40%, lane 1's first scan flop missed
+# setup by 27.8 ps in the flat timing).
+port_budget scan_in* [expr {($mode eq "func" ? 0.2 : 0.4) * $period}]
+

@@ -156,6 +156,8 @@ set original [instance_snapshot $block]
 # repair
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/clock_layers.tcl
+release_clock_layers
 global_route -start_incremental
 
 # scan_en is left free for slew and hold, so that its tree and the scan
@@ -314,6 +316,7 @@ close $handle
 if {$drc_violations} {
     error "eco: detailed_route left $drc_violations violations, see $drc_report"
 }
+restore_clock_layers
 save_stage 12_eco.odb
 
 # judge again

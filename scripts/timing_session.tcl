@@ -205,7 +205,7 @@ proc session_heading {handle title} {
     }
     set shown [lrange $unannotated 0 9]
     puts $handle "loaded drivers without parasitics: [llength $unannotated] [join $shown { }][expr {[llength $unannotated] > 10 ? " ..." : ""}]"
-    foreach line [constraint_lines {set_propagated_clock* set_timing_derate* set_clock_uncertainty* set_max_transition* set_case_analysis*}] {
+    foreach line [constraint_lines {set_propagated_clock* set_timing_derate* set_clock_uncertainty* set_max_transition* set_case_analysis* set_false_path*}] {
         puts $handle "constraint: $line"
     }
 }

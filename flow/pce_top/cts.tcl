@@ -90,7 +90,54 @@ foreach iterm $lane_clocks {
     lappend tap_ys $y
 }
 set die [$block getDieArea]
-set root_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# upright runs between the M7 supply straps
+# The trunk and the branches run upright on M7 over their buffers. Where a
+# buffer stands under an M7 supply strap, the strap takes the tracks over
+# its pins, and the router took the west branch down to M5 for 112 um. So
+# each upright run is moved off the straps, found by query in the grid,
+# keeping 0.5 um to either side for the via stacks.
+set m7_straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+                lappend m7_straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+}
+if {![llength $m7_straps]} {
+    error "cts: no M7 supply strap found"
+}
+set m7_straps [lsort -unique $m7_straps]
+set strap_clearance [expr {round(0.5 * $dbu)}]
+
+# the left edge of a cell of the given width, moved from x in the given
+# direction (1 east, -1 west) until the cell and its clearance are off
+# every strap
+proc clear_of_straps {x width direction} {
+    global m7_straps strap_clearance
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach strap $m7_straps {
+            lassign $strap left right
+            if {$x - $strap_clearance < $right && $x + $width + $strap_clearance > $left} {
+                if {$direction > 0} {
+                    set x [expr {$right + $strap_clearance}]
+                } else {
+                    set x [expr {$left - $strap_clearance - $width}]
+                }
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
+set root_width [[$db findMaster BUFx12f_ASAP7_75t_$primary] getWidth]
+set root_x [clear_of_straps [expr {([$die xMin] + [$die xMax]) / 2 - $root_width / 2}] $root_width 1]
 set root_y [expr {round(([tcl::mathfunc::min {*}$tap_ys] + [tcl::mathfunc::max {*}$tap_ys]) / 2.0)}]
 set port_box [$clock_port getBBox]
 
@@ -139,10 +186,11 @@ foreach side {west east} {
     set lane_box [[[lindex $column 0 0] getInst] getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
     if {$side eq "west"} {
-        set branch_x [expr {[$lane_box xMax] + $halo}]
+        set branch_x [clear_of_straps [expr {[$lane_box xMax] + $halo}] [$tree_buffer getWidth] 1]
     } else {
-        set branch_x [expr {[$lane_box xMin] - $halo - [$tree_buffer getWidth]}]
+        set branch_x [clear_of_straps [expr {[$lane_box xMin] - $halo - [$tree_buffer getWidth]}] [$tree_buffer getWidth] -1]
     }
+    utl::report [format "cts: %s branch at x %.3f um" $side [expr {$branch_x / double($dbu)}]]
     set branch_net [clock_buffer clk_htree_$side $branch_x $root_y $htree_net]
     foreach tap $column {
         lassign $tap iterm x y

@@ -30,10 +30,12 @@ set rail_width 0.018
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
-# the router keeps every clock net that feeds only buffers and gates on M6
-# and M7, so that the trunk and H-tree stay on the layers left to them. The
-# tap nets end on the lanes' M4 clk pins and take the signal layers.
+# the trunk and H-tree nets are held to M6 and M7 (flow/clock_layers.tcl);
+# every other clock net takes the signal layers. The tap nets end on the
+# lanes' M4 clk pins, so the router gives them the signal layers as leaf
+# nets. The pattern is the one scripts/clock_shapes.tcl reads the tree by.
 set min_clock_layer M6
+set held_clock_nets {^clknet_clk_(trunk_\d+|root|htree.*|tap_.*|delay_\d+)$}
 
 # placement
 set place_density 0.55
@@ -44,8 +46,13 @@ set place_density 0.55
 # scan_en free.
 set repair_tns 100
 
+# setup margin of the repair after global routing (ps)
+set groute_setup_margin 20
+
 # hold repair margin, ps
-set hold_margin 10
+# 10 ps left the input vtx_data[114] 0.9 ps short of hold in the flat
+# timing at SS after routing.
+set hold_margin 15
 
 # scan
 # the spine stitches its own four chains on scan_in[3:0]; the other ports

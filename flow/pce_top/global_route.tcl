@@ -1,0 +1,48 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/stage_report.tcl
+open_stage 10_cts.odb
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+source flow/clock_layers.tcl
+release_clock_layers
+
+# the reserved M6 bands are obstructions in the database, so the router
+# counts a third fewer M6 tracks without a further adjustment.
+global_route -congestion_iterations 50 -congestion_report_file $reports/11_congestion.rpt -verbose
+
+# repair on routed wires
+# ASAP7 has no antenna rules, so no antenna repair follows.
+# as after the tree, setup is repaired with scan_en held low, and slew,
+# capacitance and hold with it free. Slew is repaired to 65% of the limit:
+# at 80%, six placement buffers' nets still came out of detailed routing
+# at 0.346 to 0.350 ns against 0.32 (routed wires carry up to a third more
+# capacitance than the global routes).
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 35
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+# setup is repaired to a margin: a repair to 0 ps here (+24 ps at its
+# end) read -7.8 ps after legalisation and the incremental route, and
+# -12.5 ps routed.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $repair_tns
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_congestion_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+stage_report 11_groute
+
+restore_clock_layers
+save_stage 11_groute.odb

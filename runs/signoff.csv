@@ -10,7 +10,7 @@ pce_lane,excepted_endpoints,0
 pce_lane,exceptions,1
 pce_lane,hold_slack_ns,0.009309
 pce_lane,period_ns,0.943
-pce_lane,power_mw,61.5036
+pce_lane,power_mw,61.5523
 pce_lane,setup_slack_ns,0.055114
 pce_lane,synth_cells,20687
 pce_lane,timed_endpoints,18942

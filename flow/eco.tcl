@@ -153,6 +153,114 @@ if {![failing $before]} {
 
 set original [instance_snapshot $block]
 
+# flavour swaps
+# Where only setup or slew fail, cells on the failing paths and the drivers
+# of the failing pins are swapped from L to SL. The two flavours share every
+# shape but the implant layer, so the routed wires stay as they are and no
+# reroute follows. Clock cells and held cells are left alone.
+proc faster_master {inst} {
+    global db
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+        return ""
+    }
+    set master [$db findMaster $faster]
+    return [expr {$master eq "NULL" ? "" : $faster}]
+}
+
+proc swap_instance {cell} {
+    global swapped
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $swapped $name] || [$inst isDoNotTouch]} {
+        return 0
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        return 0
+    }
+    set faster [faster_master $inst]
+    if {$faster eq ""} {
+        return 0
+    }
+    dict set swapped $name [list [[$inst getMaster] getName] $faster]
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    return 1
+}
+
+proc only_setup_and_slew {figures} {
+    dict for {key values} $figures {
+        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps
+        if {$hold_count || $caps} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# paths within this margin are swapped too (ps), since sign-off's slack can
+# differ from the flow's by a few ps
+set swap_margin 5
+set db [ord::get_db]
+set swapped {}
+if {[only_setup_and_slew $before]} {
+    for {set round 1} {$round <= 10} {incr round} {
+        set count 0
+        read_constraints func
+        foreach corner $corners {
+            foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_margin] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "output"} {
+                        continue
+                    }
+                    foreach cell [get_cells -quiet -of_objects $pin] {
+                        incr count [swap_instance $cell]
+                    }
+                }
+            }
+        }
+        unset_case_analysis $scan_enable
+        foreach corner $corners {
+            sta::redirect_string_begin
+            report_check_types -max_slew -violators -no_line_splits -scenes $corner
+            set report [sta::redirect_string_end]
+            foreach line [split $report \n] {
+                if {[regexp {^(\S+) .*\(VIOLATED\)$} [string trim $line] -> pin_name]} {
+                    foreach cell [get_cells -quiet -of_objects [get_pins -quiet $pin_name]] {
+                        incr count [swap_instance $cell]
+                    }
+                }
+            }
+        }
+        set_case_analysis 0 $scan_enable
+        utl::report "eco: flavour round $round, $count cells swapped to SL"
+        if {!$count} {
+            break
+        }
+    }
+    set swap_figures [violations]
+    puts [join [figure_table "after flavour swaps" $swap_figures] \n]
+    if {![failing $swap_figures]} {
+        save_stage 12_eco.odb
+        set handle [open $record w]
+        puts $handle "eco $design: [dict size $swapped] cells swapped from L to SL on the routed wires of 12_route.odb, no reroute"
+        puts $handle ""
+        puts $handle [join [figure_table "before, routed parasitics" $before] \n]
+        puts $handle ""
+        puts $handle [join [figure_table "after, routed parasitics" $swap_figures] \n]
+        puts $handle ""
+        puts $handle "changed cells"
+        dict for {name masters} $swapped {
+            lassign $masters was now
+            puts $handle "resized $name $now from $was at [microns [[$block findInst $name] getLocation]]"
+        }
+        close $handle
+        exit
+    }
+    utl::report "eco: flavour swaps left violations, repairing and rerouting"
+}
+
 # repair
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -166,7 +274,9 @@ global_route -start_incremental
 unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# removing buffers needs a route tree of each net, which the saved guides
+# of a routed database don't give (RSZ-0074 on a 62-pin net)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 
 # a few ps of hold margin cover the wires that the reroute moves around the
 # repaired nets. HB delay cells are let in as at the tree.

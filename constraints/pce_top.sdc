@@ -43,6 +43,12 @@ set_timing_derate -late 1.10 -cell_delay [matching lib_cells */fakeram7_64x256]
 # scan_en is static within a mode, low for capture and high for shift.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [matching ports scan_en]
 
+# slew limit
+# the lanes' views carry no slew limit on their inputs, so the cells' own
+# 320 ps is set on every pin. Without it a scan input reached lane 1 over
+# 200 um of unbuffered wire at 376 ps and slowed the lane's first cell.
+set_max_transition 320 [current_design]
+
 # port load and drive
 set_load 10 [all_outputs]
 if {![info exists ::timing_model_views] || !$::timing_model_views} {
@@ -78,14 +84,4 @@ port_budget vtx_* [dict get [list func 380 shift $other] $mode]
 port_budget axi_* [dict get [list func 470 shift $other] $mode]
 
 # reset, scan and completion
-port_budget {rst_n scan_en scan_out* done_*} $other
-
-# scan inputs
-# scan_en holds every scan flop on its D input in mode func, so the scan
-# inputs carry nothing there, and in mode shift their minimum delay of 0
-# calls for hold buffers. Their func budget is 20% of the period rather than
-# 40%, so that those buffers and the wire to the lanes still fit in the 566
-# ps that the lanes leave the top (at 40%, lane 1's first scan flop missed
-# setup by 27.8 ps in the flat timing).
-port_budget scan_in* [expr {($mode eq "func" ? 0.2 : 0.4) * $period}]
-
+port_budget {rst_n scan_* done_*} $other

@@ -81,16 +81,12 @@ Ports                      ``func``, in and out    ``shift``, in and out
 ``idx_*``                  510 ps                  4,000 ps
 ``vtx_*``                  380 ps                  4,000 ps
 ``axi_*``                  470 ps                  4,000 ps
-``scan_in*``               189 ps (20%)            4,000 ps (40%)
 all other ports            377 ps (40%)            4,000 ps (40%)
 =========================  ======================  =====================
 
-The other ports are ``rst_n``, ``scan_en``, ``scan_out*`` and ``done_*``.
-The scan inputs carry nothing in ``func``, where ``scan_en`` holds every
-scan flop on its D input, but their minimum delay of 0 puts hold buffers on
-them for ``shift``. Their ``func`` budget is therefore halved, so that those
-buffers and the wire to the lanes fit in the time that the lanes leave the
-top.
+The other ports are ``rst_n``, ``scan_*`` and ``done_*``. Every pin, the
+lanes' inputs included, is held to a slew of 320 ps, the cells' own limit,
+since the lanes' Liberty views give their inputs none.
 
 The index stream has the longest budget because the front end sits across
 the die, and the vertex port the shortest because the viewport stage is
@@ -242,8 +238,7 @@ uncertainty. The table gives the worst share of each side, which may come
 from different paths, in ``build/pce_top/reports/port_budgets.rst``. The
 lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through wire and
 buffers alone, so their spine side also holds the top port's own budget
-(189 ps for ``scan_in`` and 377 ps for ``scan_out`` in ``func``, 4,000 ps
-in ``shift``).
+(377 ps in ``func``, 4,000 ps in ``shift``).
 
 
 

@@ -471,7 +471,12 @@ buffer feeds the spine tree and another the H-tree, whose bar runs east and
 west to a branch buffer 4 um inside each lane's pin edge, and whose branches
 run north and south to a tap buffer beside each lane's ``clk`` pin. The
 script finds every position from the lanes' pins and the die, so the tree
-follows the floorplan. The staging RAMs hang on the spine tree as the
+follows the floorplan. A trunk or branch buffer that would stand under an
+M7 supply strap is moved off it, to the next gap between strap pairs, so
+that its upright run has M7 tracks above it. In global routing only the
+trunk and H-tree nets are held to M6 and M7. The spine tree's own nets take
+the signal layers, since held there as well they crowded M6 and M7 around
+the root. The staging RAMs hang on the spine tree as the
 register files do in the lane.
 
 A lane's flops sit behind the H-tree and the lane's own tree. The lane's

@@ -157,7 +157,8 @@ set original [instance_snapshot $block]
 # Where only setup or slew fail, cells on the failing paths and the drivers
 # of the failing pins are swapped from L to SL. The two flavours share every
 # shape but the implant layer, so the routed wires stay as they are and no
-# reroute follows. Clock cells and held cells are left alone.
+# reroute follows. Clock cells and held cells are left alone, except a
+# clock gate that is itself the failing endpoint.
 proc faster_master {inst} {
     global db
     set name [[$inst getMaster] getName]
@@ -168,15 +169,15 @@ proc faster_master {inst} {
     return [expr {$master eq "NULL" ? "" : $faster}]
 }
 
-proc swap_instance {cell} {
+proc swap_instance {cell {gate 0}} {
     global swapped
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
-    if {[dict exists $swapped $name] || [$inst isDoNotTouch]} {
+    if {[dict exists $swapped $name] || ([$inst isDoNotTouch] && !$gate)} {
         return 0
     }
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    if {!$gate && $output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
         return 0
     }
     set faster [faster_master $inst]
@@ -184,7 +185,10 @@ proc swap_instance {cell} {
         return 0
     }
     dict set swapped $name [list [[$inst getMaster] getName] $faster]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    $inst setDoNotTouch $held
     return 1
 }
 
@@ -241,6 +245,46 @@ if {[only_setup_and_slew $before]} {
     }
     set swap_figures [violations]
     puts [join [figure_table "after flavour swaps" $swap_figures] \n]
+
+    # clock gates whose enables still miss setup are swapped themselves, for
+    # their shorter setup time. The gated branch then arrives a few ps
+    # early, which cost hold elsewhere on one layout, so the gates go back
+    # to L if hold then fails.
+    if {[failing $swap_figures]} {
+        set gates {}
+        read_constraints func
+        foreach corner $corners {
+            foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+                foreach cell [get_cells -quiet -of_objects [get_property $path endpoint]] {
+                    if {[string match ICG* [get_property $cell ref_name]] && [swap_instance $cell 1]} {
+                        lappend gates $cell
+                    }
+                }
+            }
+        }
+        if {[llength $gates]} {
+            set gate_figures [violations]
+            puts [join [figure_table "after [llength $gates] clock gates swapped" $gate_figures] \n]
+            set hold_misses 0
+            dict for {key values} $gate_figures {
+                incr hold_misses [lindex $values 4]
+            }
+            if {$hold_misses} {
+                foreach cell $gates {
+                    set inst [sta::sta_to_db_inst $cell]
+                    set held [$inst isDoNotTouch]
+                    $inst setDoNotTouch 0
+                    replace_cell $cell [lindex [get_lib_cells */[lindex [dict get $swapped [$inst getName]] 0]] 0]
+                    $inst setDoNotTouch $held
+                    dict unset swapped [$inst getName]
+                }
+                utl::report "eco: [llength $gates] clock gates back to L, since hold failed"
+            } else {
+                set swap_figures $gate_figures
+            }
+        }
+    }
+
     if {![failing $swap_figures]} {
         save_stage 12_eco.odb
         set handle [open $record w]

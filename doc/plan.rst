@@ -513,3 +513,16 @@ Buffers sit at their cluster's centroid and are legalised, then upsized
 until every pin they drive sees at most 120 ps at SS on placement
 parasitics. They are dont_touch, so setup repair cannot remove them, while
 repair_design can still buffer their nets.
+
+ECO
+~~~
+
+The routed layout is judged in both modes at both corners on extracted
+wires before fill. Where only setup or slew fail, the cells on the failing
+paths and the drivers of the failing pins are swapped from L to SL. The two
+flavours share every shape but the implant layer, so no wire moves and no
+reroute follows. A clock gate whose enable still misses setup is swapped
+last, and returned to L if hold then fails, since its gated branch arrives
+earlier in SL. Anything else is repaired by resizing and buffering, and the
+whole layout is routed again from its guides, which costs as much as the
+first detailed route.

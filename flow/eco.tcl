@@ -302,8 +302,49 @@ if {[only_setup_and_slew $before]} {
         close $handle
         exit
     }
-    utl::report "eco: flavour swaps left violations, repairing and rerouting"
+    utl::report "eco: flavour swaps left violations"
 }
+
+# setup misses alone
+# The repair below only resizes and buffers, as the repair at global route
+# did, and then routes the whole layout again. A setup miss that survives
+# the flavour swaps has already withstood that repair, so the swapped
+# layout is kept without a reroute and the miss is recorded.
+if {[info exists swap_figures] && [only_setup_and_slew $swap_figures]} {
+    set setup_only 1
+    dict for {key values} $swap_figures {
+        if {[lindex $values 5]} {
+            set setup_only 0
+        }
+    }
+    if {$setup_only} {
+        save_stage 12_eco.odb
+        set handle [open $record w]
+        puts $handle "eco $design: [dict size $swapped] cells swapped from L to SL on the routed wires of 12_route.odb, no reroute"
+        puts $handle "violations remain after the eco: setup only, left to the record"
+        puts $handle ""
+        puts $handle [join [figure_table "before, routed parasitics" $before] \n]
+        puts $handle ""
+        puts $handle [join [figure_table "after, routed parasitics" $swap_figures] \n]
+        puts $handle ""
+        read_constraints func
+        puts $handle "failing endpoints at the slow corner"
+        foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+            puts $handle [format "  %8.1f ps  %s -> %s" [sta::time_sta_ui [$path slack]] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+        puts $handle ""
+        puts $handle "changed cells"
+        dict for {name masters} $swapped {
+            lassign $masters was now
+            puts $handle "resized $name $now from $was at [microns [[$block findInst $name] getLocation]]"
+        }
+        close $handle
+        utl::report "eco: setup misses remain, swapped layout kept without a reroute"
+        exit
+    }
+}
+utl::report "eco: repairing and rerouting"
 
 # repair
 set_dont_use $dont_use

@@ -129,7 +129,15 @@ proc microns {location} {
 }
 
 # judge on routed parasitics
-extract_routed $reports/12_eco_before.spef
+# the route stage's own SPEF is read rather than extracting here, since
+# extract_parasitics drops the router's patches from the database, and a
+# layout saved after it lost seven M2 patches in the GDS.
+if {![file readable $reports/12_route.spef]} {
+    error "eco: no $reports/12_route.spef from the route stage"
+}
+foreach corner $corners {
+    read_spef -corner $corner $reports/12_route.spef
+}
 set before [violations]
 puts [join [figure_table "before" $before] \n]
 

@@ -130,11 +130,10 @@ shared between the levels because their drops add: 0.5% inside the lane and
 Level           Share  Measured drop              Run
 ==============  =====  =========================  =========================
 ``pce_lane``    0.5%   0.409% VDD, 0.390% VSS     lane closure, 4a456a6
-``pce_top``     2.5%   4.30% VDD, 4.45% VSS       top closure, fffcf9d
+``pce_top``     2.5%   1.22% VDD, 1.65% VSS       top second closure, ea4a60e
 ==============  =====  =========================  =========================
 
-The top misses its share, so the engine as routed does not meet the 3%
-(4.71% on VDD and 4.84% on VSS in all).
+In all the engine drops 1.63% on VDD and 2.04% on VSS, within the 3%.
 
 Power on the testbench's sustained workload, at TT, is given in the
 implementation plan, section "Power by level".
@@ -242,52 +241,52 @@ buffers alone, so their spine side also holds the top port's own budget
 
 
 
-The worst shares in the top closure run (commit fffcf9d), in ps, negative
-where a side overruns its budget:
+The worst shares in the top's second closure run (commit ea4a60e), in ps,
+negative where a side overruns its budget:
 
 ======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
 group                   dir     mode    corner  pins   budget  budget  setup     setup     setup     hold      hold      hold
                                                        spine   lane    spine     lane      flat      spine     lane      flat
 ======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
-index to lane           in      func    slow      408     566     347     299.7     116.0     419.7      29.0      81.4     112.3
-vertex write broadcast  in      func    slow      472     566     347     159.8      16.0     204.3      62.2     101.0     188.1
-results                 out     func    slow      400     700     213     -79.8      41.7      -9.4      -8.9      46.4      42.1
-credits to spine        out     func    slow        4     566     347     420.4     178.7     605.9      -8.1      71.4      66.6
-credits to lane         in      func    slow        4     566     347     322.0     116.2     453.4     105.4     105.3     210.7
-scan                    in      func    slow       20     566     347     -46.2      -8.2     -27.8      20.4      75.1      97.1
-scan                    out     func    slow       16     566     347     -20.2     147.4     143.2      78.6      70.4     152.4
-reset                   in      func    slow        4     566     347     286.7     139.8     426.8     140.3     130.9     271.2
-index to lane           in      func    fast      408     566     347     429.4     227.3     659.2       9.8      32.3      43.0
-vertex write broadcast  in      func    fast      472     566     347     307.8     152.2     463.8      29.9      43.3      88.4
-results                 out     func    fast      400     700     213     238.9     124.3     374.8      -0.2      19.6      21.1
-credits to spine        out     func    fast        4     566     347     490.2     256.4     748.1      -2.0      34.4      32.8
-credits to lane         in      func    fast        4     566     347     431.6     224.3     655.9      48.7      41.2      89.9
-scan                    in      func    fast       20     566     347      27.7     143.3     171.0      12.9      36.6      50.0
-scan                    out     func    fast       16     566     347      43.5     238.5     291.7      47.2      31.6      81.0
-reset                   in      func    fast        4     566     347     414.3     220.7     635.4      78.0      58.6     136.6
-index to lane           in      shift   slow      408    4000    5970    3730.6    5742.1    9476.7      32.0      78.3     112.3
-vertex write broadcast  in      shift   slow      472    4000    5970    3590.8    5642.0    9261.3      65.3      98.0     188.1
-results                 out     shift   slow      400    4000    5970    3223.3    5821.5    9047.6      44.6      52.8     107.2
-credits to spine        out     shift   slow        4    4000    5970    3857.5    5798.6    9662.9     -11.1      74.4      66.6
-credits to lane         in      shift   slow        4    4000    5970    3753.0    5742.3    9510.4     108.4     102.3     210.7
-scan                    in      shift   slow       20    4000    5970    -230.7    5617.9    5413.7      23.1      78.9     108.1
-scan                    out     shift   slow       16    4000    5970    -213.3    5767.3    5570.1      75.8      73.5     152.6
-reset                   in      shift   slow        4    4000    5970    3717.6    5765.8    9483.8     143.3     127.9     271.2
-index to lane           in      shift   fast      408    4000    5970    3863.6    5850.1    9716.1       9.6      32.4      43.0
-vertex write broadcast  in      shift   fast      472    4000    5970    3741.9    5775.0    9520.8      29.8      43.4      88.4
-results                 out     shift   fast      400    4000    5970    3538.7    5892.5    9431.8      31.0      21.5      55.5
-credits to spine        out     shift   fast        4    4000    5970    3924.0    5879.6    9805.1      -1.9      34.2      32.8
-credits to lane         in      shift   fast        4    4000    5970    3865.7    5847.2    9712.9      48.5      41.4      89.9
-scan                    in      shift   fast       20    4000    5970    -161.3    5766.1    5604.8      13.3      39.1      58.1
-scan                    out     shift   fast       16    4000    5970    -145.1    5861.7    5726.3      46.8      31.4      80.4
-reset                   in      shift   fast        4    4000    5970    3848.5    5843.5    9692.4      77.9      58.7     136.6
+index to lane           in      func    slow      408     566     347     306.1     112.1     461.8      41.1      82.9     126.9
+vertex write broadcast  in      func    slow      472     566     347     145.1      73.5     253.2      73.7     103.8     186.4
+results                 out     func    slow      400     700     213     -43.3      47.9      29.2     -21.2      49.2      37.8
+credits to spine        out     func    slow        4     566     347     481.4     181.6     663.0     -17.7      76.4      60.3
+credits to lane         in      func    slow        4     566     347     263.6     119.2     382.8      87.9     100.9     188.8
+scan                    in      func    slow       20     566     347     -51.6      42.2      22.9      19.7      79.6     106.2
+scan                    out     func    slow       16     566     347      -7.5     149.7     157.2      71.3      72.5     148.5
+reset                   in      func    slow        4     566     347     308.0     139.8     448.9     106.9     107.4     214.3
+index to lane           in      func    fast      408     566     347     421.0     226.3     675.0      18.2      33.2      55.2
+vertex write broadcast  in      func    fast      472     566     347     303.9     203.6     532.3      39.2      44.8      90.5
+results                 out     func    fast      400     700     213     260.6     127.4     398.2     -10.3      21.3      15.7
+credits to spine        out     func    fast        4     566     347     504.6     258.0     763.1     -12.9      36.2      23.7
+credits to lane         in      func    fast        4     566     347     403.7     232.0     635.7      47.6      38.8      86.4
+scan                    in      func    fast       20     566     347      36.0     181.4     227.6      12.8      40.3      58.4
+scan                    out     func    fast       16     566     347      54.9     240.6     304.4      41.0      33.1      76.3
+reset                   in      func    fast        4     566     347     418.7     228.6     648.0      54.7      52.4     107.1
+index to lane           in      shift   slow      408    4000    5970    3737.0    5738.1    9518.8      44.2      79.8     126.9
+vertex write broadcast  in      shift   slow      472    4000    5970    3576.1    5699.6    9310.2      76.7     100.8     186.4
+results                 out     shift   slow      400    4000    5970    3259.7    5823.5    9086.2      39.1      55.7     101.4
+credits to spine        out     shift   slow        4    4000    5970    3918.5    5801.5    9720.0     -20.8      79.4      60.3
+credits to lane         in      shift   slow        4    4000    5970    3694.5    5745.3    9439.8      91.0      97.8     188.8
+scan                    in      shift   slow       20    4000    5970    -236.5    5668.2    5464.1      19.1      83.1     113.0
+scan                    out     shift   slow       16    4000    5970    -200.4    5769.7    5584.3      71.9      75.5     152.1
+reset                   in      shift   slow        4    4000    5970    3739.0    5765.9    9505.9     110.0     104.3     214.3
+index to lane           in      shift   fast      408    4000    5970    3855.2    5849.1    9732.0      18.0      33.3      55.2
+vertex write broadcast  in      shift   fast      472    4000    5970    3738.1    5826.4    9589.3      39.0      45.0      90.5
+results                 out     shift   fast      400    4000    5970    3560.4    5894.0    9455.2      20.4      23.3      45.7
+credits to spine        out     shift   fast        4    4000    5970    3938.5    5881.2    9820.1     -12.8      36.0      23.7
+credits to lane         in      shift   fast        4    4000    5970    3837.8    5854.9    9692.7      47.4      39.0      86.4
+scan                    in      shift   fast       20    4000    5970    -151.5    5804.2    5663.0      11.8      41.9      63.4
+scan                    out     shift   fast       16    4000    5970    -135.3    5863.8    5737.4      42.0      32.9      77.1
+reset                   in      shift   fast        4    4000    5970    3852.8    5851.4    9705.0      54.6      52.5     107.1
 ======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
 
-The spine side overruns on the results at SS (-79.8 ps, through the result
-FIFOs' entry gates), and on the scan inputs, whose spine side holds the
-top port's budget too. The spine's hold shares of the results and credits
-are slightly negative at both corners, while every flat hold slack through
-the lane pins is positive.
+Every flat slack through the lane pins is positive. The spine side
+overruns on the results at SS (-43.3 ps, through the result FIFOs' entry
+gates), and on the scan inputs, whose spine side holds the top port's
+budget too. The spine's hold shares of the results and credits are
+negative at both corners, which the lane's side more than covers.
 
 
 Clock tree of the top
@@ -321,44 +320,42 @@ latency     ``BUFx12f`` delay buffers at the root on the spine branch or
 ==========  ===========================================================
 
 The plan routes the trunk and H-tree on M7 and the reserved M6 tracks. The
-router holds every clock net that feeds only buffers and gates to M6 and
-M7, but in the layout of commit fffcf9d the west branch and the middle of
-the trunk run on M5, because the west branch stands on a pair of M7 supply
-straps (see `Known limits`_). The
-measured arrivals at each tap and the insertion at the flops, from ``make
+trunk and branch buffers stand clear of the M7 supply straps, and in global
+routing only the trunk and H-tree nets are held to M6 and M7. In the layout
+of commit ea4a60e the trunk runs on M7, but the west branch still runs on
+M5 between the bar and the taps (see `Known limits`_). The measured
+arrivals at each tap and the insertion at the flops, from ``make
 clock_check clock_table`` on the final layout, are:
 
 =========  ======  ======  ======  ======  ======  ======
 branch     corner     tap   flops     min    mean     max
 =========  ======  ======  ======  ======  ======  ======
-u_lane0    slow     246.2    4470   440.1   453.1   466.9
-u_lane1    slow     245.7    4470   439.7   452.6   466.5
-u_lane2    slow     252.3    4470   446.4   459.3   473.2
-u_lane3    slow     254.6    4470   448.7   461.6   475.5
-spine      slow         -   12003   449.8   470.8   495.3
-u_lane0    fast     154.9    4470   268.2   278.7   288.5
-u_lane1    fast     154.5    4470   267.8   278.3   288.0
-u_lane2    fast     159.8    4470   273.2   283.7   293.4
-u_lane3    fast     161.8    4470   275.2   285.7   295.5
-spine      fast         -   12003   271.4   285.2   302.2
+u_lane0    slow     211.6    4470   405.6   418.5   432.4
+u_lane1    slow     210.8    4470   404.7   417.7   431.6
+u_lane2    slow     215.9    4470   410.0   423.0   436.8
+u_lane3    slow     215.1    4470   409.2   422.2   436.1
+spine      slow         -   12003   414.9   439.4   469.3
+u_lane0    fast     131.7    4470   245.1   255.6   265.3
+u_lane1    fast     131.0    4470   244.3   254.8   264.6
+u_lane2    fast     136.1    4470   249.5   260.0   269.8
+u_lane3    fast     135.5    4470   248.9   259.4   269.1
+spine      fast         -   12003   250.1   266.2   286.4
 =========  ======  ======  ======  ======  ======  ======
 
-Tap spread at SS and FF: 8.8 and 7.4 ps (limit 15). Flop skew across both
-levels: 55.6 and 34.5 ps (limit 100). Largest insertion: 495.3 ps at SS
-(limit 600). The figures are from the top closure run (commit fffcf9d).
+Tap spread at SS and FF: 5.1 and 5.1 ps (limit 15). Flop skew across both
+levels: 64.6 and 42.1 ps (limit 100). Largest insertion: 469.3 ps at SS
+(limit 600). The figures are from the top's second closure run (commit
+ea4a60e).
 
 
 Known limits
 ------------
 
-- The engine is not signed off. In the layout of commit fffcf9d setup is
-  missed by 12.5 ps at SS in mode ``func``, six placement-buffer outputs
-  exceed the slew limit, and flat timing misses hold by 0.9 ps at SS on
-  the input ``vtx_data[114]``.
-- The top's static IR drop is 4.30% on VDD and 4.45% on VSS, over its
-  2.5% share.
-- The west branch of the H-tree and the middle of its trunk are routed on
-  M5, not on M7.
+- The engine is not signed off. In the layout of commit ea4a60e setup is
+  missed by 6.0 ps at SS in mode ``func`` at one endpoint, the enable of
+  the index input register's clock gate, fed from ``idx_valid``.
+- The west branch of the H-tree is routed on M5 between the bar and the
+  taps, not on M7.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%

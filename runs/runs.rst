@@ -23,6 +23,17 @@ separately.
      - Die (um)
      - Record
    * - ``pce_top``
+     - ea4a60e
+     - routed, ECO (flavour swaps), GDS, whole sign-off run: see record
+     - -6.0
+     - -6.0
+     - +26.3 / +5.7
+     - 0
+     - see record
+     - 9,551 (cells after routing)
+     - 233.23 x 356.13
+     - `Top second closure run <top_second_closure.rst>`_
+   * - ``pce_top``
      - fffcf9d
      - routed, GDS (ECO stage not run), whole sign-off run: FAIL
      - -12.5

@@ -8,57 +8,60 @@ argument record, through a 512-bit AXI4 write master. It is built in ASAP7 for
 1.06 GHz as two levels: the top `pce_top`, a spine of logic with four
 placements of the hardened lane `pce_lane`.
 
-<img src="runs/pce_top_small.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
+<img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
 The design is **not signed off**. The lane signs off (SIGNOFF PASS, lane
-closure run at commit 4a456a6). The top is routed to GDS and misses setup by
-12.5 ps, slew at 6 pins and static IR drop, and its ECO stage was not run on
-the layout (top closure run at commit fffcf9d). Release 1.0 has not been
-made. The misses are listed under Open items and in `signoff/pending`. The
-RTL is frozen (see the implementation plan, section "RTL freeze"), with two
-changes for timing since, each named in its run record.
+closure run at 4a456a6, repeated on its segmented abstract at 491c216). The
+top, rebuilt and routed from commit ea4a60e, misses one check: setup at one
+endpoint by 6.0 ps at SS (an input port that drives a clock gate's enable).
+Its grid, IR drop, slew, hold, clocks and the flat timing across both
+levels now pass; the trunk and H-tree are still partly on M5. Release 1.0
+has not been made. The misses are listed under Open items and in
+`signoff/pending`. The RTL is frozen (see the implementation plan, section
+"RTL freeze"), with two changes for timing since, each named in its run
+record.
 
 ## Targets
 
 Measured figures come from the lane's run at commit 4a456a6 and the top's
-at commit fffcf9d, each with its record under `runs/` (see
-[runs/runs.rst](runs/runs.rst)). Routed figures are signoff's, on extracted
-parasitics, unless the row names the project's own scripts.
+second closure run, built at commit ea4a60e, each with its record under
+`runs/` (see [runs/runs.rst](runs/runs.rst)). Routed figures are signoff's,
+on extracted parasitics, unless the row names the project's own scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top -12.5 ps, 16 endpoints: **missed** | [lane closure](runs/lane_closure.rst), 4a456a6; [top closure](runs/top_closure.rst), fffcf9d |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top +9.7 / +0.1 ps | as above |
-| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in the sign-off runs of 4a456a6 (lane) and fffcf9d (top), and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks` on fffcf9d, and in CI |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top -6.0 ps at 1 of 26,076 endpoints (`idx_valid` to a clock gate): **missed** | [lane closure](runs/lane_closure.rst), 4a456a6; [top second closure](runs/top_second_closure.rst), ea4a60e |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top met at both | as above |
+| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in the sign-off runs of 491c216 (lane) and ea4a60e (top), and in CI |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks` on ea4a60e, and in CI |
 | Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | [lane closure](runs/lane_closure.rst), 4a456a6 |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,433 logic cells with the two timing changes; size check passes; 61,469 cells after routing | [top closure](runs/top_closure.rst), fffcf9d, with the correction in the implementation plan, section "Cell counts" |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,433 logic cells with the two timing changes; size check passes; 62,710 cells after routing | [top second closure](runs/top_second_closure.rst), ea4a60e, with the correction in the implementation plan, section "Cell counts" |
 | Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | [lane closure](runs/lane_closure.rst), 4a456a6 |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,058 um2) | [top closure](runs/top_closure.rst), fffcf9d |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion at most 495 / 302 ps (SS / FF), skew 55.6 / 34.5 ps, tap spread 8.8 / 7.4 ps | [top closure](runs/top_closure.rst), `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst tree pin 53.8 ps at SS | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 20 of 257 shapes on M5 (west branch over an M7 strap pair, middle of the trunk): **missed** | `scripts/htree_layers.tcl` on fffcf9d, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.00%; top 3.47% | `scripts/cell_shares.tcl`, fffcf9d |
-| Hold buffers | under 10% of cell area | lane 3.32%; top 3.35% | `scripts/cell_shares.tcl`, fffcf9d |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 4.30% VDD, 4.45% VSS, sum 4.71 / 4.84%: **missed** | sign-off runs, 4a456a6 and fffcf9d |
-| Flat timing | setup and hold met across both levels | setup -27.8 ps at SS in `func` (top `scan_in[11]` into lane 1), lanes to spine -9.4 ps; hold -0.9 / -0.2 ps at SS / FF on `vtx_data[114]`; mode `shift` passes: **missed** | `scripts/flat_timing.tcl`, fffcf9d |
-| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | the spine side overruns the results by 79.8 ps at SS and the scan inputs by 46.2 ps; hold shares of the spine side down to -8.9 ps while every flat hold slack is positive: **missed** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, fffcf9d |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | sign-off runs, 4a456a6 and fffcf9d |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, fffcf9d |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks` on fffcf9d, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs of 4a456a6 and fffcf9d, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); sign-off runs of 4a456a6 and fffcf9d |
-| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: FAIL in the whole run, 23 checks pass, with grid, drc and clocks failing only on stale pending rows; with those removed, a run of the six timing and layout groups leaves slack, electrical and ir open and nothing else failing | sign-off runs |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | [top second closure](runs/top_second_closure.rst), ea4a60e |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 404.7 to 469.3 / 244.3 to 286.4 ps (SS / FF), skew 64.6 / 42.1 ps, tap spread 5.1 / 5.1 ps | [top second closure](runs/top_second_closure.rst), `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst tree pin 52.4 ps at SS | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | trunk on M7; 10 of 249 shapes on M5, all on the west branch: **missed** | `scripts/htree_layers.tcl` on ea4a60e, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.00%; top 4.01% | `scripts/cell_shares.tcl`, ea4a60e |
+| Hold buffers | under 10% of cell area | lane 3.32%; top 4.20% | `scripts/cell_shares.tcl`, ea4a60e |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 1.22% VDD, 1.65% VSS; sum 1.63 / 2.04% | sign-off runs, 4a456a6 and ea4a60e |
+| Flat timing | setup and hold met across both levels | setup +2.7 / +154.0 ps, hold +12.2 / +5.7 ps (SS / FF) in `func`; `shift` passes | `scripts/flat_timing.tcl`, ea4a60e |
+| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | flat slack through every group positive; the spine side overruns the results by 43.3 ps at SS and the scan inputs by 51.6 ps; hold shares of the spine side down to -21.2 ps: **missed** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, ea4a60e |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 302 mW, at TT on the workload (estimates) | sign-off runs, 491c216 and ea4a60e |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, ea4a60e |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks` on ea4a60e, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs of 491c216 and ea4a60e, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); sign-off runs of 491c216 and ea4a60e |
+| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks, 491c216); top: OPEN, 28 checks pass (lvs, drc, routing, grid, ir, electrical, clocks, gatesim, bench, mutants and the rest), slack open on its pending row | [top second closure](runs/top_second_closure.rst), ea4a60e |
 
 ## Closed and open
 
 Closed: the lane's whole sign-off run (SIGNOFF PASS), the function checks at
 both levels (design, bench, coverage, mutants), throughput, latency, reset,
 the outlines and sizes, hold buffers, the clock tree across both levels
-(insertion, skew, tap spread, slew at every tree pin), and at the top the
-grid, hold, clock, structure and DRC-rule classes that failed before. Open:
-the items below, each also in `signoff/pending` where signoff or an own
-check judges it.
+(insertion, skew, tap spread, slew at every tree pin), flat timing across
+both levels in both modes and corners, and at the top the grid, IR drop,
+slew, hold, LVS, DRC and routing. Open: the items below, each also in
+`signoff/pending` where signoff or an own check judges it.
 
 ## Estimates
 
@@ -143,22 +146,22 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- The top misses setup by 12.5 ps at SS (16 endpoints, in the distributor)
-  and slew at 6 placement-buffer outputs (0.350 ns against 0.32). The ECO
-  stage, whose reroute takes as long as the detailed route, was not run on
-  this layout, and the GDS was made from the routed database copied as its
-  output, so it is not what `make` alone rebuilds.
-- The top's static IR drop is 4.30% on VDD and 4.45% on VSS against 2.5%,
-  worst inside a lane; the cause has not been read.
-- Flat timing misses setup by 27.8 ps (top `scan_in[11]` to lane 1's first
-  scan flop in mode `func`) and 9.4 ps (lanes' `res_token` to the result
-  FIFOs' entry gates), and hold by 0.9 ps at SS and 0.2 ps at FF on
-  `vtx_data[114]`.
-- The lane's port budgets are overrun on the spine side: the results by
-  79.8 ps at SS (through the result FIFOs' entry gates) and the scan inputs
-  by 46.2 ps.
-- The H-tree's west branch and the middle of its trunk are routed on M5:
-  the branch stands on a pair of M7 supply straps.
+- The top misses setup by 6.0 ps at SS at one endpoint: the enable of the
+  index input register's clock gate, fed from the port `idx_valid` through
+  its port buffer and one AO21, while the gate's clock arrives about 100 ps
+  before the flops'. Repair at global route and the ECO stage's flavour
+  swaps could not close it. It needs a registered enable in the RTL or a
+  later branch for the gate.
+- The lane's port budgets are overrun on the spine side, the results by
+  43.3 ps at SS (through the result FIFOs' entry gates) and the scan inputs
+  by 51.6 ps, while the flat slack through both is positive.
+- The H-tree's west branch is routed on M5 between its bar and the taps,
+  although its buffers now stand clear of the M7 straps; the trunk is on M7.
+- The ECO stage's repair-and-reroute branch, taken when hold, slew or
+  capacitance fail after routing, has not run on a layout since it was
+  changed, and the top's global-route script is a copy of the common one
+  with the top's margins and clock layers (to be merged when the lane is
+  next rebuilt).
 - The lane's drc check reads 36 of its 96 windows; that the register-file
   bars are clean everywhere rests on the top's drc and on one deck run.
 - Surviving mutants argued unobservable, not caught: top 5 and 22, lane 20

@@ -139,9 +139,9 @@ with the floorplan check, and `signoff run --early` on the lane's globally
 placed database and on the top's synthesised netlist. The top's early check
 reads the lane's committed views (`-D lane_views=views/pce_lane`), so CI
 routes nothing. Each step's time is written to `build/ci/steps.txt`. On a
-clean clone with an empty HOME, `.ci/run` took 11.1 minutes with 8 cores at
-commit 7281330 (the top's function checks 4.1 of them), and 15.5 minutes
-with 4 cores at fffcf9d. The mutant draws and their survivors
+clean clone with an empty HOME, `.ci/run` took 12.0 minutes with 8 cores at
+commit 9c71491, while a sign-off run shared the machine (11.1 minutes at
+7281330 alone). The mutant draws and their survivors
 are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items

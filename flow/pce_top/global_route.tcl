@@ -44,5 +44,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 stage_report 11_groute
 
+source flow/tree_guides.tcl
+lift_tree_guides
 restore_clock_layers
 save_stage 11_groute.odb

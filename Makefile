@@ -357,18 +357,36 @@ bumps: build/pce_top/6_pdn.odb
 	$(OPENROAD) scripts/bumps.tcl
 
 # both levels from a clean checkout to GDS, the sign-off command on each,
-# and the project's own checks. Only a PASS of the command counts.
-.PHONY: signoff
-signoff:
+# and the project's own checks. Only a PASS of the command counts. With
+# make -j 2 the lane's sign-off runs beside the top's flow, and the own
+# checks beside the top's sign-off, whose levels check reads the lane's.
+LANE_SIGNOFF_JOBS ?= 4
+.PHONY: signoff lane_build lane_signoff top_build top_signoff build/own_checks.status
+lane_build:
 	$(MAKE) DESIGN=pce_lane final views
+
+lane_signoff: lane_build
+	signoff run -j $(LANE_SIGNOFF_JOBS) signoff/pce_lane.toml --out build/signoff/pce_lane > build/signoff_pce_lane.log 2>&1 || true
+	tail -1 build/signoff_pce_lane.log
+
+top_build: lane_build
 	$(MAKE) DESIGN=pce_top final views
 	$(MAKE) bumps
+
+top_signoff: top_build lane_signoff
+	$(SIGNOFF) signoff/pce_top.toml --out build/signoff/pce_top > build/signoff_pce_top.log 2>&1 || true
+	tail -1 build/signoff_pce_top.log
+
+build/own_checks.status: top_build
+	$(MAKE) own_checks > build/own_checks.log 2>&1; echo $$? > $@
+
+signoff: top_signoff build/own_checks.status
 	status=0; \
 	for level in pce_lane pce_top; do \
-		$(SIGNOFF) signoff/$$level.toml --out build/signoff/$$level | tee build/signoff_$$level.log; \
 		tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
-	$(MAKE) own_checks || status=1; \
+	tail -3 build/own_checks.log; \
+	test "$$(cat build/own_checks.status)" = 0 || status=1; \
 	exit $$status
 
 clean:

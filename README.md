@@ -106,7 +106,7 @@ KLayout, Python 3 and GNU make, with OpenROAD-flow-scripts' asap7 platform in
     make own_checks                    # cell shares, flat timing, clock tree, scan, reset, latency
     make port_budgets                  # the lane's port budgets against flat timing
     make lane_views                    # refresh the committed views of the lane
-    make signoff                       # both levels to GDS, signoff on each, own checks
+    make -j 2 signoff NUM_CORES=8      # both levels to GDS, signoff on each, own checks
 
 The hand-off views of a level are written into `build/LEVEL/`:
 `LEVEL.lef`, `LEVEL_{slow,typical,fast}.lib` (each written in a session of
@@ -122,8 +122,10 @@ views built from its routed layout. Run it after every rebuild of the lane.
 Each stage writes `build/LEVEL/N_stage.odb` and is redone only when its
 inputs' content changes. `NUM_CORES` (default 6) sets the threads, and
 results repeat at a fixed count. The runs here used 8. `make signoff`
-succeeds only on SIGNOFF PASS at both levels and clean own checks, so it
-fails today. It has not been run end to end from a clean checkout. Its steps
+succeeds only on SIGNOFF PASS at both levels and clean own checks. With
+`-j 2` the lane's sign-off (4 threads, `LANE_SIGNOFF_JOBS`) runs beside the
+top's flow, and the own checks beside the top's sign-off; the verdicts are
+in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`. It has not been run end to end from a clean checkout. Its steps
 were run one by one as the records say.
 
 ## Test

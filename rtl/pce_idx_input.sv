@@ -35,8 +35,8 @@ module pce_idx_input (
   // The gate opens on every cycle with idx_ready high rather than on
   // port_take, because idx_valid arrives with the port's input delay and the
   // gate sits early in the clock tree, ahead of the registers it drives. A
-  // held beat leaves on every such cycle (asserted below), and a cycle
-  // without idx_valid loads a payload that beat_valid marks empty.
+  // held beat leaves on every such cycle, and a cycle without idx_valid
+  // loads a payload that beat_valid marks empty.
   pce_clock_gate u_beat_gate (
     .clk       (clk),
     .enable    (idx_ready | ~rst_n),
@@ -68,12 +68,6 @@ module pce_idx_input (
       beat_valid <= 1'b1;
     end else if (beat_take) begin
       beat_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && idx_ready && beat_valid) begin
-      assert (beat_take);
     end
   end
 

@@ -9,6 +9,15 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 source flow/clock_layers.tcl
 release_clock_layers
 
+# The spine tree's nets route without the tree builder's double-spacing
+# rule, which only the trunk and H-tree keep. With it the router held
+# overflow around the result FIFOs' entry clocks for 50 passes at a time
+# and then dropped the rule from one net a round (GRT-0273): 5 rounds and
+# 28 minutes in one run, more than 7 rounds in the next.
+foreach net $::released_clock_nets {
+    $net setNonDefaultRule NULL
+}
+
 # the reserved M6 bands are obstructions in the database, so the router
 # counts a third fewer M6 tracks without a further adjustment.
 global_route -congestion_iterations 50 -congestion_report_file $reports/11_congestion.rpt -verbose

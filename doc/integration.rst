@@ -90,9 +90,12 @@ since the lanes' Liberty views give their inputs none.
 
 The index stream has the longest budget because the front end sits across
 the die, and the vertex port the shortest because the viewport stage is
-adjacent. The hand-off SDC, ``build/pce_top/pce_top.sdc``, is the mode
-``func`` constraint as written out after the clock tree, with the reference
-pins resolved.
+adjacent. The hand-off SDC, ``build/pce_top/pce_top.sdc``, is written by
+``write_sdc`` in ``flow/views.tcl`` after the clock tree, for mode ``func``
+only, with the reference pins resolved. Mode ``shift`` is given only by
+``constraints/pce_top.sdc`` with ``SIGNOFF_MODE=shift``, which sources the
+``signoff`` command's SDC helpers, so no view of mode ``shift`` is handed off
+yet (see `Known limits`_).
 
 
 Power
@@ -133,7 +136,10 @@ Level           Share  Measured drop              Run
 ``pce_top``     2.5%   1.22% VDD, 1.65% VSS       top second closure, ea4a60e
 ==============  =====  =========================  =========================
 
-In all the engine drops 1.63% on VDD and 2.04% on VSS, within the 3%.
+In all the engine drops 1.63% on VDD and 2.04% on VSS, within the 3%. These
+figures are estimates, because the top's rests on the lane's abstract and
+both rest on the typical-only models of the register files and staging
+RAMs.
 
 Power on the testbench's sustained workload, at TT, is given in the
 implementation plan, section "Power by level".
@@ -160,7 +166,7 @@ File                        Contents
 ``14_final.v``              final netlist, lanes as instances of
                             ``pce_lane``
 ``pce_top.spef``            parasitics of the top, one set for every corner
-``pce_top.sdc``             constraints of mode ``func``
+``pce_top.sdc``             constraints of mode ``func`` only
 ==========================  ===============================================
 
 A flat netlist needs the lane's views too, which ``make DESIGN=pce_lane
@@ -212,19 +218,19 @@ the spine passes them straight into the prefix sum, so the spine takes
 700 ps of them and the lane 213 ps. In mode ``shift`` the spine
 takes 40% of the period. Minimum delays are 0 on both sides.
 
-=====================================  =====  ======  ======  ======  ======
-Group                                  Dir    Spine   Lane    Spine   Lane
-                                              func    func    shift   shift
-=====================================  =====  ======  ======  ======  ======
-index to lane (``tri_*``)              in     566     347     4,000   5,970
-vertex write broadcast (``vw_*``)      in     566     347     4,000   5,970
-results (``res_*``)                    out    700     213     4,000   5,970
-queue credits (``tri_credit``)         out    566     347     4,000   5,970
-result credits (``res_credit``)        in     566     347     4,000   5,970
-scan (``scan_en``, ``scan_in``)        in     566     347     4,000   5,970
-scan (``scan_out``)                    out    566     347     4,000   5,970
-reset (``rst_n``)                      in     566     347     4,000   5,970
-=====================================  =====  ======  ======  ======  ======
+=================================================  =====  ======  ======  ======  ======
+Group                                              Dir    Spine   Lane    Spine   Lane
+                                                          func    func    shift   shift
+=================================================  =====  ======  ======  ======  ======
+index to lane (``tri_*`` except ``tri_credit``)    in     566     347     4,000   5,970
+vertex write broadcast (``vw_*``)                  in     566     347     4,000   5,970
+results (``res_*``)                                out    700     213     4,000   5,970
+queue credits (``tri_credit``)                     out    566     347     4,000   5,970
+result credits (``res_credit``)                    in     566     347     4,000   5,970
+scan (``scan_en``, ``scan_in``)                    in     566     347     4,000   5,970
+scan (``scan_out``)                                out    566     347     4,000   5,970
+reset (``rst_n``)                                  in     566     347     4,000   5,970
+=================================================  =====  ======  ======  ======  ======
 
 Budgets are in ps. ``make port_budgets`` (``scripts/port_budgets.tcl``)
 times both levels' routed netlists and parasitics flat, one sta session a
@@ -238,8 +244,6 @@ from different paths, in ``build/pce_top/reports/port_budgets.rst``. The
 lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through wire and
 buffers alone, so their spine side also holds the top port's own budget
 (377 ps in ``func``, 4,000 ps in ``shift``).
-
-
 
 The worst shares in the top's second closure run (commit ea4a60e), in ps,
 negative where a side overruns its budget:
@@ -360,5 +364,12 @@ Known limits
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
   derate.
-- The abstract was read into OpenROAD and placed twice in a scratch block.
-  No GPU-level routing, timing or DRC has been run with it.
+- The current abstract, with the bump ports, has not been read back into
+  OpenROAD or placed twice, and no GPU-level routing, timing or DRC has
+  been run with it.
+- In the last whole sign-off run of the top, recorded in "Top second
+  closure run" (commit ea4a60e), the drc deck ran on 173 of the die's 864
+  windows. The antenna check is not applicable at the top.
+- Only mode ``func`` is handed off as an SDC. Mode ``shift`` exists only as
+  ``constraints/pce_top.sdc`` with ``SIGNOFF_MODE=shift``, which needs the
+  ``signoff`` command's SDC helpers.

@@ -145,8 +145,10 @@ gains indices and its bank is free, and again when it closes. An open-line
 write is left out when the group taken in the same cycle closes the line,
 because the closed-line write follows at the next edge. Each bank is fed by
 its own line register, so a closed-line and an open-line write never meet in
-one bank. The bank wait in the latency table is therefore an upper bound. At a token the
-open line is closed, and the draw's counts are passed to the AXI master.
+one bank. The bank wait in the latency table is therefore an upper bound.
+
+At a token the open line is closed, and the draw's counts are passed to the
+AXI master.
 
 The staging buffer holds 128 lines of 512 bits in two banks of two
 ``fakeram7_64x256``. Line ``l`` is in bank ``l mod 2`` at address ``(l mod
@@ -248,8 +250,12 @@ Total                        98,000    131,000    132,611      128,504          
 
 The difference between the top's estimate and its count is storage that
 the estimate left out, and the logic that the kit's flops add to it. The
-top holds 11,977 flops. The storage below, counted in "Spine storage and
-muxes resized", makes up most of it.
+top holds 12,003 flops, as counted on the routed layout of "Top second
+closure run" by the clock table and by the scan check's four spine chains.
+They are the 11,977 counted in "Top routed to GDS" and the 26 of the
+register that "Vertex window update off the gap subtraction" added. The
+storage below, counted in "Spine storage and muxes resized", makes up most
+of them.
 
 .. list-table::
    :header-rows: 1
@@ -302,22 +308,33 @@ ps                             clock-to-output and up to 200 um of buffered
                                wire, about 300 ps at SS, so the spine gets
                                60% of the period and the lane the 347 ps
                                left after setup uncertainty
+result port budget, 700 / 213  an empty result FIFO at the spine passes the
+ps                             results straight into the prefix sum, which
+                               needs 700 ps of the period. The lane keeps
+                               the 213 ps left after setup uncertainty,
+                               which covers its edge register and output
+                               buffer (192 ps at SS in the first routed
+                               lane)
 static IR drop 0.5% / 2.5%     the 3% of each rail is split, because the
                                drops of the levels add. The lane is fed over
                                its whole area, and the top carries the
                                current of all 28 macros
 bump pitch 34.56 um            within 35 um, since the macros' estimated
                                84 mW on about 0.048 mm2 would drop about 2%
-                               in the top alone at a 50 um pitch
+                               in the top alone at a 50 um pitch. The
+                               measured 281.9 mW of section "Power by
+                               level" supersedes that estimate, and the
+                               top's IR drop was measured against the bump
+                               array set out in "Top IR drop"
 hold margin 15 ps in the lane  register-file inputs ended 2.4 ps above hold
                                at FF with 10 ps, and flat timing reads hold
                                inside a lane 4 to 6 ps worse than the lane
                                alone
-tree matching                  the lane's mean insertion (213.2 ps at SS on
-                               its routed layout) is written by its build,
+tree matching                  the lane's earliest, mean and latest
+                               insertion at SS are written by its build,
                                and the top's tree delays the early side at
-                               the root until the means are within half a
-                               buffer
+                               the root until the middles of the two
+                               arrival ranges are within half a buffer
 =============================  ==============================================
 
 
@@ -423,22 +440,27 @@ Power
 ~~~~~
 
 The lane has M1 and M2 rails, M5 straps, and M6 straps between the reserved
-bands, which are its supply pins. Each register file draws about 3.6 mA
-(2.5 mW), so it has M5 straps of its own, 0.312 um wide, seven a net, tied to
-its M4 supply bars below and to the M6 straps above. A macro strap is carried
-past the macro's edge to the next M6 strap of its net when that strap lies
-inside the 2 um halo. The middle row of register files is then fed from four
-VSS straps instead of two, and the south row from four VDD straps instead of
-three. The register files have no layout, so their M4 supply bars are drawn
-as grid shapes too. Without them each V4 landing would stand alone in the
-GDS, 96 nm tall, which breaks the M4 width rule (M4.W.3). The top has M1 and M2 rails, M5 and M6 straps in the spine and
-the strip, M7 straps upright over the whole die, which cross the lanes' M6
-pins, and M8 and M9 straps over the whole die. The top is fed from bumps on
-M9 (``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): an
-array of 12 um pads, 21.6 um apart across the M9 strap pairs and 17.28 um
-apart along them, with the rails alternating, so that each rail has a bump
-in every 21.6 x 34.56 um. Each pad feeds the strap of its rail under it
-over its whole width.
+bands, which are its supply pins. The plan estimated each register file at
+about 3.6 mA (2.5 mW) from its typical-only model, and gave it M5 straps of
+its own, 0.312 um wide, seven a net, tied to its M4 supply bars below and to
+the M6 straps above. On the sustained workload a register file was measured at
+8.4 mW (section "Power by level"), and that figure, not the estimate, feeds
+the IR check. A macro strap is carried past the macro's edge to the next M6
+strap of its net when that strap lies inside the 2 um halo. The middle row of
+register files is then fed from four VSS straps instead of two, and the south
+row from four VDD straps instead of three. The register files have no layout,
+so their M4 supply bars are drawn as grid shapes too. Without them each V4
+landing would stand alone in the GDS, 96 nm tall, which breaks the M4 width
+rule (M4.W.3).
+
+The top has M1 and M2 rails, M5 and M6 straps in the spine and the strip, M7
+straps upright over the whole die, which cross the lanes' M6 pins, and M8 and
+M9 straps over the whole die. The top is fed from bumps on M9
+(``signoff/pce_top.bumps.toml``, written by ``scripts/bumps.tcl``): an array
+of 12 um pads, 21.6 um apart across the M9 strap pairs and 17.28 um apart
+along them, with the rails alternating, so that each rail has a bump in every
+21.6 x 34.56 um. Each pad feeds the strap of its rail under it over its whole
+width.
 
 The lane's abstract states its M6 supply pins as segments of one M5 pitch
 (2.16 um), laid over each strap. The top's IR analysis draws a hardened
@@ -446,7 +468,7 @@ block's current at the centre of each pin shape, and with one shape a strap
 the lane's whole current entered each strap at its middle, up to 5.4 um of
 M6 from the nearest M7 cut. On the layout of the top closure run that put
 the drop at the lanes at 3.4% on VDD, and with the segments it was 1.2%
-(diagnostic runs in ``runs/top_ir.rst``).
+(diagnostic runs in "Top IR drop").
 
 Clock
 ~~~~~
@@ -480,10 +502,13 @@ the root. The staging RAMs hang on the spine tree as the
 register files do in the lane.
 
 A lane's flops sit behind the H-tree and the lane's own tree. The lane's
-build writes the mean insertion of its registers, and the top's tree script
-adds BUFx12f buffers at the root, on the spine branch or on the H-tree,
-whichever is early, until the mean arrival at the spine's flops and the mean
-arrival at the lanes' flops at SS are within half a buffer.
+build writes the earliest, mean and latest insertion of its registers, and
+the top's tree script adds BUFx12f buffers at the root, on the spine branch
+or on the H-tree, whichever is early, until the middle of the arrival range
+at the spine's flops and the middle of the range at the lanes' flops at SS
+are within half a buffer. The middles are matched rather than the means
+because the lane's range is lopsided (its latest flops sit about 50 ps above
+its mean at SS), and this keeps the skew across both levels lowest.
 
 Scan
 ~~~~
@@ -526,3 +551,13 @@ last, and returned to L if hold then fails, since its gated branch arrives
 earlier in SL. Anything else is repaired by resizing and buffering, and the
 whole layout is routed again from its guides, which costs as much as the
 first detailed route.
+
+
+Release
+-------
+
+Release 1.0 is made with ``signoff run --release`` on both levels, from the
+routed databases of one ``make -j 2 signoff NUM_CORES=8`` run from a clean
+checkout. Nothing may be open. If a miss still stands after three
+different, well-founded attempts, the release is not signed off, and the
+README lists the miss with its best figure and cause. Release 1.0 has not been made.

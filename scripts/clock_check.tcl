@@ -100,6 +100,20 @@ if {$level eq "pce_lane"} {
     }
 }
 
+# the spine branch starts at the output of its branch buffer
+if {$level eq "pce_top"} {
+    set branch [get_pins -quiet clk_spine/Y]
+    set rising {}
+    if {[llength $branch]} {
+        set rising [::clock_arrival::at_vertex [lindex [$branch vertices] 0] rise]
+    }
+    if {[dict exists $rising clk $corner]} {
+        set spine_tap [sta::time_sta_ui [dict get $rising clk $corner]]
+    } else {
+        lappend failures "no clock arrival at the spine branch buffer clk_spine/Y"
+    }
+}
+
 # arrival and insertion table, ps
 set rows {}
 foreach group [concat $lanes spine] {
@@ -108,6 +122,9 @@ foreach group [concat $lanes spine] {
     }
     set values [dict get $arrivals $group]
     set tap [expr {[dict exists $taps $group] ? [format %.1f [dict get $taps $group]] : "-"}]
+    if {$group eq "spine" && [info exists spine_tap]} {
+        set tap [format %.1f $spine_tap]
+    }
     lassign [figures $values] low mean high
     lappend rows [format "%-9s  %-6s  %6s  %6d  %6.1f  %6.1f  %6.1f" \
         [expr {$level eq "pce_lane" ? "pce_lane" : $group}] $corner $tap [llength $values] $low $mean $high]

@@ -290,8 +290,13 @@ session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, 
 TOP_REPORTS := build/pce_top/reports
 
 own_checks:
-	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check htree_layers scan_shift reset_sim latency; status=$$?; \
+	$(MAKE) -k cell_shares flat_timing clock_check lane_clock_check htree_layers place_twice scan_shift reset_sim latency; status=$$?; \
 		$(MAKE) clock_table clock_picture && exit $$status
+
+# the top's abstract placed twice as a hard macro in a scratch block
+.PHONY: place_twice
+place_twice:
+	$(OPENROAD) scripts/place_twice.tcl
 
 # the top's trunk and H-tree on M6 and M7, and a picture of the clock nets
 .PHONY: htree_layers clock_picture

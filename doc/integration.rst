@@ -133,10 +133,10 @@ shared between the levels because their drops add: 0.5% inside the lane and
 Level           Share  Measured drop              Run
 ==============  =====  =========================  =========================
 ``pce_lane``    0.5%   0.409% VDD, 0.390% VSS     lane closure, 4a456a6
-``pce_top``     2.5%   1.22% VDD, 1.65% VSS       top second closure, ea4a60e
+``pce_top``     2.5%   1.22% VDD, 1.10% VSS       top third closure, 369763a
 ==============  =====  =========================  =========================
 
-In all the engine drops 1.63% on VDD and 2.04% on VSS, within the 3%. These
+In all the engine drops 1.63% on VDD and 1.49% on VSS, within the 3%. These
 figures are estimates, because the top's rests on the lane's abstract and
 both rest on the typical-only models of the register files and staging
 RAMs.
@@ -195,13 +195,13 @@ shifted in.
 ==================  ==========  =====================
 Chains              Flops each  Where
 ==================  ==========  =====================
-0                   2,995       spine
-1 to 3              2,994       spine
+0 to 2              3,001       spine
+3                   3,000       spine
 4 + 4k, 5 + 4k      1,118       lane ``k``
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of commit d752516, read by
+The lengths are those of the routed layout of the top's third closure run, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -240,57 +240,24 @@ The spine's share of an input runs from the lane's mean clock arrival to the
 data at that buffer, and so does the lane's share of an output. The other
 side keeps the rest of the flat slack, and the lane's side carries the clock
 uncertainty. The table gives the worst share of each side, which may come
-from different paths, in ``build/pce_top/reports/port_budgets.rst``. The
+from different paths, and ``make port_budgets`` writes it. The
 lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through wire and
 buffers alone, so their spine side also holds the top port's own budget
 (377 ps in ``func``, 4,000 ps in ``shift``).
 
-The worst shares in the top's second closure run (commit ea4a60e), in ps,
-negative where a side overruns its budget:
+The worst shares in the top's third closure run, in ps, negative where a
+side overruns its budget:
 
-======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
-group                   dir     mode    corner  pins   budget  budget  setup     setup     setup     hold      hold      hold
-                                                       spine   lane    spine     lane      flat      spine     lane      flat
-======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
-index to lane           in      func    slow      408     566     347     306.1     112.1     461.8      41.1      82.9     126.9
-vertex write broadcast  in      func    slow      472     566     347     145.1      73.5     253.2      73.7     103.8     186.4
-results                 out     func    slow      400     700     213     -43.3      47.9      29.2     -21.2      49.2      37.8
-credits to spine        out     func    slow        4     566     347     481.4     181.6     663.0     -17.7      76.4      60.3
-credits to lane         in      func    slow        4     566     347     263.6     119.2     382.8      87.9     100.9     188.8
-scan                    in      func    slow       20     566     347     -51.6      42.2      22.9      19.7      79.6     106.2
-scan                    out     func    slow       16     566     347      -7.5     149.7     157.2      71.3      72.5     148.5
-reset                   in      func    slow        4     566     347     308.0     139.8     448.9     106.9     107.4     214.3
-index to lane           in      func    fast      408     566     347     421.0     226.3     675.0      18.2      33.2      55.2
-vertex write broadcast  in      func    fast      472     566     347     303.9     203.6     532.3      39.2      44.8      90.5
-results                 out     func    fast      400     700     213     260.6     127.4     398.2     -10.3      21.3      15.7
-credits to spine        out     func    fast        4     566     347     504.6     258.0     763.1     -12.9      36.2      23.7
-credits to lane         in      func    fast        4     566     347     403.7     232.0     635.7      47.6      38.8      86.4
-scan                    in      func    fast       20     566     347      36.0     181.4     227.6      12.8      40.3      58.4
-scan                    out     func    fast       16     566     347      54.9     240.6     304.4      41.0      33.1      76.3
-reset                   in      func    fast        4     566     347     418.7     228.6     648.0      54.7      52.4     107.1
-index to lane           in      shift   slow      408    4000    5970    3737.0    5738.1    9518.8      44.2      79.8     126.9
-vertex write broadcast  in      shift   slow      472    4000    5970    3576.1    5699.6    9310.2      76.7     100.8     186.4
-results                 out     shift   slow      400    4000    5970    3259.7    5823.5    9086.2      39.1      55.7     101.4
-credits to spine        out     shift   slow        4    4000    5970    3918.5    5801.5    9720.0     -20.8      79.4      60.3
-credits to lane         in      shift   slow        4    4000    5970    3694.5    5745.3    9439.8      91.0      97.8     188.8
-scan                    in      shift   slow       20    4000    5970    -236.5    5668.2    5464.1      19.1      83.1     113.0
-scan                    out     shift   slow       16    4000    5970    -200.4    5769.7    5584.3      71.9      75.5     152.1
-reset                   in      shift   slow        4    4000    5970    3739.0    5765.9    9505.9     110.0     104.3     214.3
-index to lane           in      shift   fast      408    4000    5970    3855.2    5849.1    9732.0      18.0      33.3      55.2
-vertex write broadcast  in      shift   fast      472    4000    5970    3738.1    5826.4    9589.3      39.0      45.0      90.5
-results                 out     shift   fast      400    4000    5970    3560.4    5894.0    9455.2      20.4      23.3      45.7
-credits to spine        out     shift   fast        4    4000    5970    3938.5    5881.2    9820.1     -12.8      36.0      23.7
-credits to lane         in      shift   fast        4    4000    5970    3837.8    5854.9    9692.7      47.4      39.0      86.4
-scan                    in      shift   fast       20    4000    5970    -151.5    5804.2    5663.0      11.8      41.9      63.4
-scan                    out     shift   fast       16    4000    5970    -135.3    5863.8    5737.4      42.0      32.9      77.1
-reset                   in      shift   fast        4    4000    5970    3852.8    5851.4    9705.0      54.6      52.5     107.1
-======================  ======  ======  ======  =====  ======  ======  ========  ========  ========  ========  ========  ========
+.. include:: tables/port_budgets.rst
 
 Every flat slack through the lane pins is positive. The spine side
-overruns on the results at SS (-43.3 ps, through the result FIFOs' entry
-gates), and on the scan inputs, whose spine side holds the top port's
-budget too. The spine's hold shares of the results and credits are
-negative at both corners, which the lane's side more than covers.
+overruns on the results at SS in mode ``func`` (-5.0 ps, through the result
+FIFOs' entry gates, whose enables wait on the empty-FIFO bypass), on the scan
+inputs and outputs, whose spine side holds the top port's budget too, and on
+the scan ports in mode ``shift``. The spine's hold shares of the results (in
+``func``) and of the credits to the spine are negative, because their
+capture registers are clocked 36 to 43 ps after the lanes' mean, and the
+lane's side more than covers them.
 
 
 Clock tree of the top
@@ -325,51 +292,42 @@ latency     ``BUFx12f`` delay buffers at the root on the spine branch or
 
 The plan routes the trunk and H-tree on M7 and the reserved M6 tracks. The
 trunk and branch buffers stand clear of the M7 supply straps, and in global
-routing only the trunk and H-tree nets are held to M6 and M7. In the layout
-of commit ea4a60e the trunk runs on M7, but the west branch still runs on
-M5 between the bar and the taps (see `Known limits`_). The measured
+routing only the trunk and H-tree nets are held to M6 and M7. After the
+repairs' incremental routes, a held net whose guides leave M6 and M7 away
+from its pins is given a pin stack, an M6 hop and one M7 column. In the
+layout of the top's third closure run both branches run on M7 from the bar
+to the taps, and the trunk has one M5 jog of 0.128 um (see `Known
+limits`_). The tap column gives the mean arrival at the loads of a lane's
+``clk`` pin, and for the spine the arrival at the output of its branch
+buffer ``clk_spine``. The measured
 arrivals at each tap and the insertion at the flops, from ``make
 clock_check clock_table`` on the final layout, are:
 
-=========  ======  ======  ======  ======  ======  ======
-branch     corner     tap   flops     min    mean     max
-=========  ======  ======  ======  ======  ======  ======
-u_lane0    slow     211.6    4470   405.6   418.5   432.4
-u_lane1    slow     210.8    4470   404.7   417.7   431.6
-u_lane2    slow     215.9    4470   410.0   423.0   436.8
-u_lane3    slow     215.1    4470   409.2   422.2   436.1
-spine      slow         -   12003   414.9   439.4   469.3
-u_lane0    fast     131.7    4470   245.1   255.6   265.3
-u_lane1    fast     131.0    4470   244.3   254.8   264.6
-u_lane2    fast     136.1    4470   249.5   260.0   269.8
-u_lane3    fast     135.5    4470   248.9   259.4   269.1
-spine      fast         -   12003   250.1   266.2   286.4
-=========  ======  ======  ======  ======  ======  ======
+.. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 5.1 and 5.1 ps (limit 15). Flop skew across both
-levels: 64.6 and 42.1 ps (limit 100). Largest insertion: 469.3 ps at SS
-(limit 600). The figures are from the top's second closure run (commit
-ea4a60e).
+Tap spread at SS and FF: 4.2 and 2.8 ps (limit 15). Flop skew across both
+levels: 68.7 and 43.4 ps (limit 100). Largest insertion: 475.9 ps at SS
+(limit 600). The figures are from the top's third closure run.
 
 
 Known limits
 ------------
 
-- The engine is not signed off. In the layout of commit ea4a60e setup is
-  missed by 6.0 ps at SS in mode ``func`` at one endpoint, the enable of
-  the index input register's clock gate, fed from ``idx_valid``.
-- The west branch of the H-tree is routed on M5 between the bar and the
-  taps, not on M7.
+- The engine is not signed off. Both levels give SIGNOFF PASS on the
+  layout of the top's third closure run, but the project's flat timing
+  misses hold at FF by 2.5 ps on an input port's path, and one 0.128 um
+  piece of the trunk runs on M5. ``make signoff`` has not been run from a
+  clean checkout.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
   derate.
-- The current abstract, with the bump ports, has not been read back into
-  OpenROAD or placed twice, and no GPU-level routing, timing or DRC has
-  been run with it.
-- In the last whole sign-off run of the top, recorded in "Top second
-  closure run" (commit ea4a60e), the drc deck ran on 173 of the die's 864
-  windows. The antenna check is not applicable at the top.
+- The current abstract, with the bump ports, was read back and placed
+  twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
+  M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
+  run with it.
+- In the last whole sign-off run of the top, recorded in "Top third
+  closure run", the drc deck ran on 173 of the die's 864 windows. The antenna check is not applicable at the top.
 - Only mode ``func`` is handed off as an SDC. Mode ``shift`` exists only as
   ``constraints/pce_top.sdc`` with ``SIGNOFF_MODE=shift``, which needs the
   ``signoff`` command's SDC helpers.

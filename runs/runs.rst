@@ -5,8 +5,8 @@ Each row is one run of the flow, named by the commit it was made from. WNS,
 TNS and hold are at the slow corner (SS, 0.63 V, 100 C) in mode ``func``,
 with placement parasitics and ideal clocks, from ``build/LEVEL/reports``,
 except routed rows, whose figures are signoff's on extracted parasitics
-(the lane of e7647af: sta on the flow's own SPEF). Hold at FF is given
-separately.
+(the lane of e7647af: sta on the flow's own SPEF). Routed rows give hold
+at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,28 @@ separately.
      - Placed area (um2)
      - Die (um)
      - Record
+   * - ``pce_top``
+     - 6946eef to the tree, 369763a from global routing
+     - routed, ECO (flavour swaps), GDS, whole sign-off run at 6ac2a27: PASS
+     - +2.1
+     - 0
+     - +16.6 / +5.0
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,580 (cells after routing)
+     - 233.23 x 356.13
+     - `Top third closure run <top_third_closure.rst>`_
+   * - ``pce_lane``
+     - 41d7de5 on the layout of 4a456a6
+     - whole sign-off run again after the index input change: PASS
+     - +55.1
+     - 0
+     - +33.9 / +9.3
+     - 0
+     - 0
+     - 3,669 (cells after routing)
+     - 76.95 x 114.84
+     - `Top third closure run <top_third_closure.rst>`_
    * - ``pce_top``
      - ea4a60e
      - routed, ECO (flavour swaps), GDS, whole sign-off run: see record

@@ -10,58 +10,62 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-The design is **not signed off**. The lane signs off (SIGNOFF PASS, lane
-closure run at 4a456a6, repeated on its segmented abstract at 491c216). The
-top, rebuilt and routed from commit ea4a60e, misses one check: setup at one
-endpoint by 6.0 ps at SS (an input port that drives a clock gate's enable).
-Its grid, IR drop, slew, hold, clocks and the flat timing across both
-levels now pass; the trunk and H-tree are still partly on M5. Release 1.0
-has not been made. The misses are listed under Open items and in
+The design is **not signed off**, though both levels now give SIGNOFF
+PASS. The lane signs off at commit 41d7de5 on its layout of the lane closure
+run. The top, rebuilt from synthesis in its third closure run (commits
+6946eef and 369763a), signs off with all 30 checks. Two of the project's own
+checks still fail on that layout: flat timing misses hold at FF by 2.5 ps on
+an input port's path, and one 0.128 um piece of the clock trunk runs on M5.
+`make signoff` has not been run from a clean checkout, and release 1.0 has
+not been made. The misses are listed under Open items and in
 `signoff/pending`. The RTL is frozen (see the implementation plan, section
-"RTL freeze"), with two changes for timing since, each named in its run
+"RTL freeze"), with three changes for timing since, each named in its run
 record.
 
 ## Targets
 
-Measured figures come from the lane's run at commit 4a456a6 and the top's
-second closure run, built at commit ea4a60e, each with its record under
+Measured figures come from the lane's run at commit 4a456a6 (signed off
+again at 41d7de5) and the top's third closure run, built from synthesis at
+commit 6946eef and from global routing at 369763a and signed off at 6ac2a27,
+each with its record under
 `runs/` (see [runs/runs.rst](runs/runs.rst)). Routed figures are signoff's,
 on extracted parasitics, unless the row names the project's own scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top -6.0 ps at 1 of 26,076 endpoints (`idx_valid` to a clock gate): **missed** | [lane closure](runs/lane_closure.rst), 4a456a6; [top second closure](runs/top_second_closure.rst), ea4a60e |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top met at both | as above |
-| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in the sign-off runs of 491c216 (lane) and ea4a60e (top), and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks` on ea4a60e, and in CI |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top +2.1 ps | [lane closure](runs/lane_closure.rst), 4a456a6; [top third closure](runs/top_third_closure.rst), 6946eef / 369763a |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top +16.6 / +5.0 ps | as above |
+| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in the sign-off runs of 41d7de5 (lane) and 6ac2a27 (top), and in CI |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks` on the third closure run, and in CI |
 | Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | [lane closure](runs/lane_closure.rst), 4a456a6 |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,433 logic cells with the two timing changes; size check passes; 62,710 cells after routing | [top second closure](runs/top_second_closure.rst), ea4a60e, with the correction in the implementation plan, section "Cell counts" |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,762 cells without buffers and ties, with the three timing changes; size check passes; 63,269 cells after routing | [top third closure](runs/top_third_closure.rst), 6946eef / 369763a, with the correction in the implementation plan, section "Cell counts" |
 | Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | [lane closure](runs/lane_closure.rst), 4a456a6 |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | [top second closure](runs/top_second_closure.rst), ea4a60e |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 404.7 to 469.3 / 244.3 to 286.4 ps (SS / FF), skew 64.6 / 42.1 ps, tap spread 5.1 / 5.1 ps | [top second closure](runs/top_second_closure.rst), `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst tree pin 52.4 ps at SS | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | trunk on M7; 10 of 249 shapes on M5, all on the west branch: **missed** | `scripts/htree_layers.tcl` on ea4a60e, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.00%; top 4.01% | `scripts/cell_shares.tcl`, ea4a60e |
-| Hold buffers | under 10% of cell area | lane 3.32%; top 4.20% | `scripts/cell_shares.tcl`, ea4a60e |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 1.22% VDD, 1.65% VSS; sum 1.63 / 2.04% | sign-off runs, 4a456a6 and ea4a60e |
-| Flat timing | setup and hold met across both levels | setup +2.7 / +154.0 ps, hold +12.2 / +5.7 ps (SS / FF) in `func`; `shift` passes | `scripts/flat_timing.tcl`, ea4a60e |
-| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | flat slack through every group positive; the spine side overruns the results by 43.3 ps at SS and the scan inputs by 51.6 ps; hold shares of the spine side down to -21.2 ps: **missed** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, ea4a60e |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 302 mW, at TT on the workload (estimates) | sign-off runs, 491c216 and ea4a60e |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, ea4a60e |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks` on ea4a60e, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs of 491c216 and ea4a60e, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); sign-off runs of 491c216 and ea4a60e |
-| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks, 491c216); top: OPEN, 28 checks pass (lvs, drc, routing, grid, ir, electrical, clocks, gatesim, bench, mutants and the rest), slack open on its pending row | [top second closure](runs/top_second_closure.rst), ea4a60e |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | [top third closure](runs/top_third_closure.rst), 6946eef / 369763a |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 407.2 to 475.9 / 246.5 to 289.9 ps (SS / FF), skew 68.7 / 43.4 ps, tap spread 4.2 / 2.8 ps | [top third closure](runs/top_third_closure.rst), 6946eef / 369763a, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 51.4 ps at TT (signoff), worst tree pin 57.2 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | trunk and both branches on M7 and M6; 3 of 249 shapes on M5, one 0.128 um jog of the trunk: **missed** | `scripts/htree_layers.tcl` on the third closure run, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.00%; top 5.50% | `scripts/cell_shares.tcl`, third closure run |
+| Hold buffers | under 10% of cell area | lane 3.32%; top 4.68% | `scripts/cell_shares.tcl`, third closure run |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.63 / 1.49% | sign-off runs of 41d7de5 (lane) and 6ac2a27 (top) |
+| Flat timing | setup and hold met across both levels | setup +6.2 / +196.4 ps, hold +1.2 / -2.5 ps (SS / FF) in `func`, the miss on input ports' paths: **missed**; `shift` passes | `scripts/flat_timing.tcl`, third closure run |
+| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | flat slack through every group positive; the spine side overruns the results by 5.0 ps at SS and the scan inputs by 58.7 ps; hold shares of the spine side down to -19.8 ps: **missed** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, third closure run |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | sign-off runs of 41d7de5 and 6ac2a27 |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, third closure run |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks` on the third closure run, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs of 41d7de5 and 6ac2a27, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); sign-off runs of 41d7de5 and 6ac2a27 |
+| Sign-off | SIGNOFF PASS at both levels | lane: PASS (30 checks, 41d7de5); top: PASS (30 checks, 6ac2a27, drc on 173 of 864 windows) | [top third closure](runs/top_third_closure.rst) |
 
 ## Closed and open
 
-Closed: the lane's whole sign-off run (SIGNOFF PASS), the function checks at
-both levels (design, bench, coverage, mutants), throughput, latency, reset,
-the outlines and sizes, hold buffers, the clock tree across both levels
-(insertion, skew, tap spread, slew at every tree pin), flat timing across
-both levels in both modes and corners, and at the top the grid, IR drop,
-slew, hold, LVS, DRC and routing. Open: the items below, each also in
-`signoff/pending` where signoff or an own check judges it.
+Closed: the whole sign-off run of each level (SIGNOFF PASS), the function
+checks at both levels (design, bench, coverage, mutants), throughput,
+latency, reset, the outlines and sizes, cell shares, the clock tree across
+both levels (insertion, skew, tap spread, slew at every tree pin), scan
+shift, the abstract placed twice, and flat timing in mode `shift` and in
+mode `func` at SS. Open: the items below, each also in `signoff/pending`,
+and the run of `make signoff` from a clean checkout that the sign-off
+needs.
 
 ## Estimates
 
@@ -148,17 +152,18 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- The top misses setup by 6.0 ps at SS at one endpoint: the enable of the
-  index input register's clock gate, fed from the port `idx_valid` through
-  its port buffer and one AO21, while the gate's clock arrives about 100 ps
-  before the flops'. Repair at global route and the ECO stage's flavour
-  swaps could not close it. It needs a registered enable in the RTL or a
-  later branch for the gate.
+- Flat timing misses hold at FF in mode `func` by 2.5 ps from
+  `vtx_data[130]`, and by 0.7 and 0.2 ps from `idx_data[11]` and
+  `idx_data[12]`, where sign-off reads +5.0 ps. The port budgets are set
+  from the mean clock arrival of the registers that a session sees. Flat,
+  that takes in the lanes' registers, which arrive 13 ps (FF) and 26 ps (SS)
+  before the spine's, while the flow repairs hold against the spine's mean
+  alone.
+- One 0.128 um jog of the clock trunk (`clknet_clk_trunk_1`) runs on M5,
+  3 of the tree's 249 shapes. Both branches of the H-tree now run on M7.
 - The lane's port budgets are overrun on the spine side, the results by
-  43.3 ps at SS (through the result FIFOs' entry gates) and the scan inputs
-  by 51.6 ps, while the flat slack through both is positive.
-- The H-tree's west branch is routed on M5 between its bar and the taps,
-  although its buffers now stand clear of the M7 straps; the trunk is on M7.
+  5.0 ps at SS (through the result FIFOs' entry gates) and the scan inputs
+  by 58.7 ps, while the flat slack through both is positive.
 - The ECO stage's repair-and-reroute branch, taken when hold, slew or
   capacitance fail after routing, has not run on a layout since it was
   changed, and the top's global-route script is a copy of the common one
@@ -171,4 +176,4 @@ are in [runs/mutants.rst](runs/mutants.rst).
 - The top's Liberty views carry no supply pins, and its abstract declares no
   symmetry, so each copy in the GPU is placed in R0.
 - `make signoff` has not been run end to end from a clean checkout, and
-  release 1.0 has not been made.
+  release 1.0 has not been made. Only mode `func` is handed off as an SDC.

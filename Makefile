@@ -54,7 +54,7 @@ floorplan: $(BUILD)/6_pdn.odb
 global_place: $(BUILD)/7_place.odb
 place: $(BUILD)/8_detail.odb
 report: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt $(BUILD)/$(DESIGN).png
-views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN).sdc $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typical.lib $(BUILD)/$(DESIGN)_fast.lib \
+views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN).sdc $(BUILD)/$(DESIGN)_shift.sdc $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typical.lib $(BUILD)/$(DESIGN)_fast.lib \
 	$(BUILD)/14_final.v $(BUILD)/$(DESIGN).spef $(REPORTS)/clock_insertion.txt
 
 # 1 synthesis
@@ -141,6 +141,8 @@ $(BUILD)/$(DESIGN)_%.lib: $(STAMPS)/views.hash
 	$(call run,env VIEW=$* $(OPENROAD) $(call script,views))
 $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN).sdc &: $(STAMPS)/views.hash
 	$(call run,env VIEW=lef $(OPENROAD) $(call script,views))
+$(BUILD)/$(DESIGN)_shift.sdc: $(STAMPS)/views.hash
+	$(call run,env VIEW=shift_sdc $(OPENROAD) $(call script,views))
 
 # clock insertion of the routed level, which the top's tree is matched to
 $(STAMPS)/clock_insertion.hash: $(BUILD)/14_final.odb $(BUILD)/$(DESIGN).spef flow/clock_insertion.tcl $(COMMON) FORCE

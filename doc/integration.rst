@@ -90,12 +90,12 @@ since the lanes' Liberty views give their inputs none.
 
 The index stream has the longest budget because the front end sits across
 the die, and the vertex port the shortest because the viewport stage is
-adjacent. The hand-off SDC, ``build/pce_top/pce_top.sdc``, is written by
-``write_sdc`` in ``flow/views.tcl`` after the clock tree, for mode ``func``
-only, with the reference pins resolved. Mode ``shift`` is given only by
-``constraints/pce_top.sdc`` with ``SIGNOFF_MODE=shift``, which sources the
-``signoff`` command's SDC helpers, so no view of mode ``shift`` is handed off
-yet (see `Known limits`_).
+adjacent. The hand-off SDCs, ``build/pce_top/pce_top.sdc`` for mode
+``func`` and ``build/pce_top/pce_top_shift.sdc`` for mode ``shift``, are
+written by ``write_sdc`` in ``flow/views.tcl`` after the clock tree, each in
+a session of its own, with the reference pins resolved. They need neither
+``constraints/pce_top.sdc`` nor the helpers of the ``signoff`` command that
+it sources.
 
 
 Power
@@ -166,7 +166,8 @@ File                        Contents
 ``14_final.v``              final netlist, lanes as instances of
                             ``pce_lane``
 ``pce_top.spef``            parasitics of the top, one set for every corner
-``pce_top.sdc``             constraints of mode ``func`` only
+``pce_top.sdc``             constraints of mode ``func``
+``pce_top_shift.sdc``       constraints of mode ``shift``
 ==========================  ===============================================
 
 A flat netlist needs the lane's views too, which ``make DESIGN=pce_lane
@@ -327,7 +328,8 @@ Known limits
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
 - In the last whole sign-off run of the top, recorded in "Top third
-  closure run", the drc deck ran on 173 of the die's 864 windows. The antenna check is not applicable at the top.
-- Only mode ``func`` is handed off as an SDC. Mode ``shift`` exists only as
-  ``constraints/pce_top.sdc`` with ``SIGNOFF_MODE=shift``, which needs the
-  ``signoff`` command's SDC helpers.
+  closure run", the drc deck ran on 173 of the die's 864 windows. The
+  antenna check is not applicable at the top.
+- The SDC of mode ``shift`` of the third closure run's layout was written
+  by the same session of ``flow/views.tcl`` run by hand, after the run's
+  ``make views``; a later ``make views`` writes it with the other views.

@@ -115,8 +115,8 @@ KLayout, Python 3 and GNU make, with OpenROAD-flow-scripts' asap7 platform in
 The hand-off views of a level are written into `build/LEVEL/`:
 `LEVEL.lef`, `LEVEL_{slow,typical,fast}.lib` (each written in a session of
 its own, without the port driver or derates), `14_final.v`, `LEVEL.spef`,
-`LEVEL.sdc` and `LEVEL_final.gds`. The lane's abstract leaves the reserved
-M6 bands free. The top's carries its supply pins on the M8 and M9 straps
+`LEVEL.sdc` and `LEVEL_shift.sdc` (modes `func` and `shift`), and
+`LEVEL_final.gds`. The lane's abstract leaves the reserved M6 bands free. The top's carries its supply pins on the M8 and M9 straps
 and its bump points as bump ports, for use as a hard macro. The
 integration notes (`doc/integration.rst`) describe them. `make lane_views`
 copies the lane's LEF and Liberty views into `views/pce_lane/`, which CI
@@ -176,4 +176,4 @@ are in [runs/mutants.rst](runs/mutants.rst).
 - The top's Liberty views carry no supply pins, and its abstract declares no
   symmetry, so each copy in the GPU is placed in R0.
 - `make signoff` has not been run end to end from a clean checkout, and
-  release 1.0 has not been made. Only mode `func` is handed off as an SDC.
+  release 1.0 has not been made.

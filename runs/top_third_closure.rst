@@ -125,7 +125,13 @@ latency pass. Two fail:
   the spine's alone. The flat reading therefore puts the input ports'
   minimum delay earlier, by 7.5 ps at FF and 15.4 ps at SS on this path
   (flat hold +1.2 ps at SS, sign-off +16.6 ps). The flow repairs hold to
-  the second reading.
+  the second reading. The offset itself comes from the tree: the top's tree
+  script matches the middle of the spine's arrival range to the middle of
+  the range in the lane's ``clock_insertion.txt``, which counts 4,476 clock
+  pins against the lane's 4,470 flops and runs from 205.9 to 273.3 ps at
+  SS, while the flat clock table puts the lanes' flops 194 to 221 ps behind
+  their taps. That a few late pins (likely the register files) raise the
+  lane's middle has not been tested.
 - H-tree layers: 3 of 249 shapes off M6 and M7, all on ``clknet_clk_trunk_1``,
   an M5 jog of 0.128 um with its two vias at x 116.9 um, y 104.7 um. The
   west branch now runs on M7 from the bar to both taps (see the clock-net

@@ -129,9 +129,11 @@ latency pass. Two fail:
   script matches the middle of the spine's arrival range to the middle of
   the range in the lane's ``clock_insertion.txt``, which counts 4,476 clock
   pins against the lane's 4,470 flops and runs from 205.9 to 273.3 ps at
-  SS, while the flat clock table puts the lanes' flops 194 to 221 ps behind
-  their taps. That a few late pins (likely the register files) raise the
-  lane's middle has not been tested.
+  SS. Read on the lane alone after this run, its 4,470 flops span 205.9 to
+  232.8 ps and the six further pins are the register files' read clocks
+  (``rclk``) at 254.2 to 273.3 ps. They raise the lane's middle by 20 ps,
+  and the top's tree then clocks the spine that much later than the lanes'
+  flops. Matching the flops alone has not been tried.
 - H-tree layers: 3 of 249 shapes off M6 and M7, all on ``clknet_clk_trunk_1``,
   an M5 jog of 0.128 um with its two vias at x 116.9 um, y 104.7 um. The
   west branch now runs on M7 from the bar to both taps (see the clock-net

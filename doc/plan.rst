@@ -330,8 +330,9 @@ hold margin 15 ps in the lane  register-file inputs ended 2.4 ps above hold
                                at FF with 10 ps, and flat timing reads hold
                                inside a lane 4 to 6 ps worse than the lane
                                alone
-tree matching                  the lane's earliest, mean and latest
-                               insertion at SS are written by its build,
+tree matching                  the earliest, mean and latest insertion
+                               of the lane's flops at SS are written by
+                               its build,
                                and the top's tree delays the early side at
                                the root until the middles of the two
                                arrival ranges are within half a buffer
@@ -502,13 +503,15 @@ the root. The staging RAMs hang on the spine tree as the
 register files do in the lane.
 
 A lane's flops sit behind the H-tree and the lane's own tree. The lane's
-build writes the earliest, mean and latest insertion of its registers, and
-the top's tree script adds BUFx12f buffers at the root, on the spine branch
-or on the H-tree, whichever is early, until the middle of the arrival range
-at the spine's flops and the middle of the range at the lanes' flops at SS
-are within half a buffer. The middles are matched rather than the means
-because the lane's range is lopsided (its latest flops sit about 50 ps above
-its mean at SS), and this keeps the skew across both levels lowest.
+build writes the earliest, mean and latest insertion of its flops, and the
+top's tree script adds BUFx12f buffers at the root, on the spine branch or
+on the H-tree, whichever is early, until the middle of the arrival range at
+the spine's flops and the middle of the range at the lanes' flops at SS are
+within half a buffer, which keeps the skew across both levels lowest. The
+register files' read clocks are left out on both sides, as the staging
+RAMs are at the top: counted in, they arrive 20 to 40 ps after the lane's
+latest flop and raised the lane's middle by 20 ps, so that the spine was
+clocked about 26 ps after the lanes in the top's third closure run.
 
 Scan
 ~~~~

@@ -7,7 +7,10 @@ read_spef $results/$design.spef
 
 # register clock arrival from the clock pin, per corner
 set arrivals {}
-dict for {clock pins} [::clock_arrival::latencies] {
+# flops only, as the top's tree reads its own side. The register files'
+# read clocks arrive 20 to 40 ps after the lane's latest flop and raised
+# the middle of the range that the top matches by 20 ps.
+dict for {clock pins} [::clock_arrival::latencies [concat $kit_macros $blocks]] {
     dict for {pin corners} $pins {
         dict for {corner seconds} $corners {
             dict lappend arrivals $corner [expr {$seconds * 1e12}]

@@ -435,12 +435,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
 
 # latency match
 # a lane's flops sit behind the H-tree and the lane's own tree, whose
-# insertion the lane's build measured. Buffers at the root delay whichever
-# side is early, the spine branch or the whole H-tree, until the middles of
-# the two arrival ranges at SS are within half a buffer. Matching the
-# middles rather than the means keeps the skew across both levels lowest,
-# since the lane's range is lopsided (its latest flops sit 50 ps above its
-# mean at SS).
+# insertion the lane's build measured (flops only, like the spine's side).
+# Buffers at the root delay whichever side is early, the spine branch or
+# the whole H-tree, until the middles of the two arrival ranges at SS are
+# within half a buffer, which keeps the skew across both levels lowest.
 set lane_insertion {}
 set handle [open build/pce_lane/reports/clock_insertion.txt]
 foreach line [split [read $handle] \n] {

@@ -157,7 +157,10 @@ are in [runs/mutants.rst](runs/mutants.rst).
   from the mean clock arrival of the registers that a session sees. Flat,
   that takes in the lanes' registers, which arrive 13 ps (FF) and 26 ps (SS)
   before the spine's, while the flow repairs hold against the spine's mean
-  alone.
+  alone. The spine sits late because the lane's insertion report, which the
+  top's tree matches, counted the register files' read clocks. The report
+  now counts flops only (commit 59927b5), which has been run only to the
+  top's tree stage.
 - One 0.128 um jog of the clock trunk (`clknet_clk_trunk_1`) runs on M5,
   3 of the tree's 249 shapes. Both branches of the H-tree now run on M7.
 - The lane's port budgets are overrun on the spine side, the results by

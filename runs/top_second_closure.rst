@@ -4,7 +4,7 @@ Top second closure run
 The top was rebuilt from its floorplan on the lane's segmented abstract,
 with ``make DESIGN=pce_top route NUM_CORES=8`` and then ``make
 DESIGN=pce_top final views NUM_CORES=8`` at commit ea4a60e. The run carries
-the fixes of the top IR record (``top_ir.rst``) and these changes to the
+the fixes of the run record "Top IR drop" and these changes to the
 flow:
 
 - The trunk and branch buffers of the H-tree are placed clear of the M7

@@ -214,6 +214,8 @@ $(STAMPS)/14_final.hash: $(BUILD)/13_fill.odb $(call script,final) $(COMMON) FOR
 	$(stamp)
 $(BUILD)/14_final.odb: $(STAMPS)/14_final.hash
 	$(call run,$(OPENROAD) $(call script,final))
+# the final stage writes its DEF and netlist beside the database
+$(BUILD)/14_final.v $(BUILD)/14_final.def: $(BUILD)/14_final.odb ;
 
 # routed timing, one session a corner
 $(STAMPS)/14_final_report.hash: $(BUILD)/14_final.odb flow/routed_report.tcl flow/stage_report.tcl $(COMMON) FORCE

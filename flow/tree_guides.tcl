@@ -1,10 +1,14 @@
 # The global router can leave a held net below M6 (the west branch of the
 # H-tree went up M5 from the tap buffers' pin stacks, with 4% of M6 and M7
-# in use), and the detailed router follows its guides. So the guides of a
-# held net that leave the clock layers away from its pins are replaced by a
-# straight run: each pin's stack up to the horizontal clock layer, a hop on
-# it to the column of most pins, and one run up that column on the vertical
-# clock layer. Nets that end on a block's pin (the tap nets) keep theirs.
+# in use), and the detailed router follows its guides. It can also change
+# M7 columns halfway along a net, and the detailed router once made such a
+# change with a 0.128 um step on M5 (the trunk, whose driver and load pins
+# lie in neighbouring gcell columns). So the guides of a held net that
+# leave the clock layers away from its pins, or that hop between M7
+# columns outside its pins' rows, are replaced by a straight run: each
+# pin's stack up to the horizontal clock layer, a hop on it to the column
+# of most pins, and one run up that column on the vertical clock layer.
+# Nets that end on a block's pin (the tap nets) keep theirs.
 proc lift_tree_guides {} {
     global held_clock_nets min_clock_layer max_routing_layer
     if {![info exists held_clock_nets]} {
@@ -46,15 +50,27 @@ proc lift_tree_guides {} {
             continue
         }
         set pin_boxes [lmap cell $cells {gcell_box $xs $ys {*}$cell}]
+        set pin_rows [lsort -unique [lmap cell $cells {lindex $cell 1}]]
         set stray 0
+        set columns {}
+        set hops 0
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {[[$guide getLayer] getRoutingLevel] < $lowest && $bounds ni $pin_boxes} {
+            set layer [$guide getLayer]
+            if {[$layer getRoutingLevel] < $lowest && $bounds ni $pin_boxes} {
                 incr stray
             }
+            if {$layer eq $upright} {
+                lappend columns [gcell_index $xs [$box xMin]]
+            }
+            if {$layer eq $across && [$box xMax] - [$box xMin] > [$box yMax] - [$box yMin] \
+                    && [gcell_index $ys [$box yMin]] ni $pin_rows} {
+                incr hops
+            }
         }
-        if {!$stray} {
+        set columns [lsort -unique $columns]
+        if {!$stray && ([llength $columns] < 2 || !$hops)} {
             continue
         }
 
@@ -87,7 +103,7 @@ proc lift_tree_guides {} {
         }
         set run [gcell_box $xs $ys $column [tcl::mathfunc::min {*}$rows] $column [tcl::mathfunc::max {*}$rows]]
         odb::dbGuide_create $net $upright $upright [odb::new_Rect {*}$run] 0
-        utl::report "clock_layers: [$net getName] rerun on [$across getName] and [$upright getName], $stray guides below [$across getName] dropped"
+        utl::report "clock_layers: [$net getName] rerun on [$across getName] and [$upright getName], $stray guides below [$across getName] dropped, [llength $columns] [$upright getName] columns before"
         incr lifted
     }
     return $lifted

@@ -46,7 +46,10 @@ The run carries three changes:
   net needed it: the check found 0 guides off M6 and M7 on the new global
   route, where the last run's had 10 on the west branch.
 - The spine tree's clock nets route without the tree builder's
-  double-spacing rule, which only the trunk and H-tree keep. The first
+  double-spacing rule. (This record first said that the trunk and H-tree
+  keep the rule. They never had one: the tree script creates their nets
+  without a rule, and none of the 13 carries one in the tree stage's
+  database, so they run at minimum spacing beside signal wires.) The first
   global route of this run, with the rule, held overflow around the result
   FIFOs' entry clocks, and after every 50 passes the router dropped the
   rule from one more net (13 GRT-0273 warnings in 42 minutes, not

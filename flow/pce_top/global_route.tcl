@@ -9,8 +9,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 source flow/clock_layers.tcl
 release_clock_layers
 
-# The spine tree's nets route without the tree builder's double-spacing
-# rule, which only the trunk and H-tree keep. With it the router held
+# The spine tree's nets route without the double-spacing rule that the
+# tree builder gives them (the scripted trunk and H-tree never had one).
+# With it the router held
 # overflow around the result FIFOs' entry clocks for 50 passes at a time
 # and then dropped the rule from one net a round (GRT-0273): 5 rounds and
 # 28 minutes in one run, more than 7 rounds in the next.

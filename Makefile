@@ -198,7 +198,7 @@ $(BUILD)/12_route.odb: $(STAMPS)/12_route.hash
 	$(call run,$(OPENROAD) $(call script,detail_route))
 
 # 12 eco: repair and reroute what the routed layout still misses
-$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) flow/clock_layers.tcl $(COMMON) FORCE
+$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) flow/clock_layers.tcl flow/tree_guides.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/12_eco.odb: $(STAMPS)/12_eco.hash
 	$(call run,$(OPENROAD) $(call script,eco))

@@ -357,6 +357,7 @@ utl::report "eco: repairing and rerouting"
 # repair
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 source flow/clock_layers.tcl
 release_clock_layers
 global_route -start_incremental
@@ -376,8 +377,18 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 set eco_hold_margin 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary]
 unset_dont_use $delay_cells
+# the buffer cap stops the repair with RSZ-0060 as an error, even where
+# every endpoint is already met, so the cap is noted and the judgement
+# after the reroute decides
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+set hold_capped 0
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    set hold_capped 1
+    utl::report "eco: hold repair stopped at its buffer cap (RSZ-0060)"
+}
 set_case_analysis 0 $scan_enable
 set_dont_use $delay_cells
 
@@ -459,6 +470,9 @@ proc destroy_wires {block names} {
 set start [clock milliseconds]
 set unrouted [destroy_wires $block [lmap net [$block getNets] {$net getName}]]
 global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+source flow/tree_guides.tcl
+lift_tree_guides
+restore_clock_layers
 set global_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 
 # a pin without an access point (DRT-1231) can stop the router on a net
@@ -519,7 +533,6 @@ close $handle
 if {$drc_violations} {
     error "eco: detailed_route left $drc_violations violations, see $drc_report"
 }
-restore_clock_layers
 save_stage 12_eco.odb
 
 # judge again
@@ -531,6 +544,9 @@ puts [join [figure_table "after" $after] \n]
 set handle [open $record w]
 puts $handle "eco $design: 12_route.odb repaired and rerouted to 12_eco.odb"
 puts $handle [format "hold margin %d ps, setup margin 0 ps" $eco_hold_margin]
+if {$hold_capped} {
+    puts $handle "hold repair stopped at its cap of 2% buffers (RSZ-0060)"
+}
 puts $handle ""
 puts $handle [join [figure_table "before, routed parasitics" $before] \n]
 puts $handle ""

@@ -57,6 +57,52 @@ proc limit_violations {check corner} {
     return $count
 }
 
+# clock-tree slew
+# report_check_types leaves out the SDC's clock-path transition limit, so
+# the input pins of every clock net are read against it here. The drivers
+# of the nets over it are returned with their worst pin's slew.
+set clock_slew_limit ""
+set handle [open constraints/$design.sdc r]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $line -> value]} {
+        set clock_slew_limit $value
+    }
+}
+close $handle
+if {$clock_slew_limit eq ""} {
+    error "eco: constraints/$design.sdc sets no clock-path transition limit"
+}
+
+proc clock_slew_drivers {corner} {
+    global clock_slew_limit
+    set scene [list [sta::find_scene $corner]]
+    set drivers {}
+    foreach db_net [sta::find_all_clk_nets] {
+        set net [sta::find_net [$db_net getName]]
+        if {$net eq "NULL" || $net eq ""} {
+            error "eco: clock net [$db_net getName] not found in the timing graph"
+        }
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input" || ![llength [get_cells -quiet -of_objects $pin]]} {
+                continue
+            }
+            foreach transition {rise fall} {
+                set worst [expr {max($worst, [[lindex [$pin vertices] 0] slew_scenes_string $transition $scene max 0 3])}]
+            }
+        }
+        if {$worst <= $clock_slew_limit} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            foreach cell [get_cells -quiet -of_objects $driver] {
+                dict set drivers [get_full_name $cell] $worst
+            }
+        }
+    }
+    return $drivers
+}
+
 proc violations {} {
     global corners
     set figures {}
@@ -73,7 +119,8 @@ proc violations {} {
             lassign [dict get $figures "$mode $corner"] setup_wns setup_tns setup_count hold_wns hold_tns hold_count
             dict set figures "$mode $corner" [list $setup_wns $setup_tns $setup_count $hold_wns $hold_count \
                 [limit_violations -max_slew $corner] \
-                [limit_violations -max_capacitance $corner]]
+                [limit_violations -max_capacitance $corner] \
+                [dict size [clock_slew_drivers $corner]]]
         }
     }
     read_constraints func
@@ -82,8 +129,8 @@ proc violations {} {
 
 proc failing {figures} {
     dict for {key values} $figures {
-        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps
-        if {$setup_count || $hold_count || $slews || $caps} {
+        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps clock_slews
+        if {$setup_count || $hold_count || $slews || $caps || $clock_slews} {
             return 1
         }
     }
@@ -94,15 +141,15 @@ proc figure_lines {figures} {
     set lines {}
     dict for {key values} $figures {
         lassign $key mode corner
-        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps
-        lappend lines [format "%-6s %-7s %9.1f %10.1f %6d %9.1f %6d %6d %6d" \
-            $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_count $slews $caps]
+        lassign $values setup_wns setup_tns setup_count hold_wns hold_count slews caps clock_slews
+        lappend lines [format "%-6s %-7s %9.1f %10.1f %6d %9.1f %6d %6d %6d %8d" \
+            $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_count $slews $caps $clock_slews]
     }
     return $lines
 }
 
 proc figure_table {title figures} {
-    set lines [list $title "mode   corner  setup_wns  setup_tns  count  hold_wns  count   slew    cap"]
+    set lines [list $title "mode   corner  setup_wns  setup_tns  count  hold_wns  count   slew    cap  clkslew"]
     return [concat $lines [figure_lines $figures]]
 }
 
@@ -166,7 +213,8 @@ set original [instance_snapshot $block]
 # of the failing pins are swapped from L to SL. The two flavours share every
 # shape but the implant layer, so the routed wires stay as they are and no
 # reroute follows. Clock cells and held cells are left alone, except a
-# clock gate that is itself the failing endpoint.
+# clock gate that is itself the failing endpoint and the driver of a clock
+# net over the clock-path limit.
 proc faster_master {inst} {
     global db
     set name [[$inst getMaster] getName]
@@ -242,6 +290,15 @@ if {[only_setup_and_slew $before]} {
                     foreach cell [get_cells -quiet -of_objects [get_pins -quiet $pin_name]] {
                         incr count [swap_instance $cell]
                     }
+                }
+            }
+            # the drivers of clock nets over the clock-path limit, held
+            # tree cells too. Their subtrees then arrive a few ps early,
+            # which the judgement below reads.
+            dict for {name slew} [clock_slew_drivers $corner] {
+                if {[swap_instance [sta::find_instance $name] 1]} {
+                    incr count
+                    utl::report [format "eco: clock driver %s to SL, %.1f ps at its loads" $name $slew]
                 }
             }
         }
@@ -321,7 +378,7 @@ if {[only_setup_and_slew $before]} {
 if {[info exists swap_figures] && [only_setup_and_slew $swap_figures]} {
     set setup_only 1
     dict for {key values} $swap_figures {
-        if {[lindex $values 5]} {
+        if {[lindex $values 5] || [lindex $values 7]} {
             set setup_only 0
         }
     }

@@ -132,8 +132,8 @@ shared between the levels because their drops add: 0.5% inside the lane and
 ==============  =====  =========================  =========================
 Level           Share  Measured drop              Run
 ==============  =====  =========================  =========================
-``pce_lane``    0.5%   0.409% VDD, 0.390% VSS     lane closure, 4a456a6
-``pce_top``     2.5%   1.22% VDD, 1.10% VSS       top third closure, 369763a
+``pce_lane``    0.5%   0.409% VDD, 0.390% VSS     clean sign-off, 52acff2
+``pce_top``     2.5%   1.22% VDD, 1.10% VSS       clean sign-off, 4a56458
 ==============  =====  =========================  =========================
 
 In all the engine drops 1.63% on VDD and 1.49% on VSS, within the 3%. These
@@ -202,7 +202,7 @@ Chains              Flops each  Where
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of the top's third closure run, read by
+The lengths are those of the routed layout of the clean sign-off run, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -246,19 +246,21 @@ lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through wire and
 buffers alone, so their spine side also holds the top port's own budget
 (377 ps in ``func``, 4,000 ps in ``shift``).
 
-The worst shares in the top's third closure run, in ps, negative where a
+The worst shares in the clean sign-off run, in ps, negative where a
 side overruns its budget:
 
 .. include:: tables/port_budgets.rst
 
 Every flat slack through the lane pins is positive. The spine side
-overruns on the results at SS in mode ``func`` (-5.0 ps, through the result
+overruns on the results at SS in mode ``func`` (-35.9 ps, through the result
 FIFOs' entry gates, whose enables wait on the empty-FIFO bypass), on the scan
 inputs and outputs, whose spine side holds the top port's budget too, and on
 the scan ports in mode ``shift``. The spine's hold shares of the results (in
-``func``) and of the credits to the spine are negative, because their
-capture registers are clocked 36 to 43 ps after the lanes' mean, and the
-lane's side more than covers them.
+``func``) and of the credits to the spine are negative (down to -13.3 ps),
+and the lane's side more than covers them. The results' overrun was 5.0 ps
+in the third closure run, whose spine was clocked about 20 ps after the
+lanes' flops; with the spine matched to the lanes' flops it is the open item
+that keeps release 1.0 from being signed off.
 
 
 Clock tree of the top
@@ -295,10 +297,12 @@ The plan routes the trunk and H-tree on M7 and the reserved M6 tracks. The
 trunk and branch buffers stand clear of the M7 supply straps, and in global
 routing only the trunk and H-tree nets are held to M6 and M7. After the
 repairs' incremental routes, a held net whose guides leave M6 and M7 away
-from its pins is given a pin stack, an M6 hop and one M7 column. In the
-layout of the top's third closure run both branches run on M7 from the bar
-to the taps, and the trunk has one M5 jog of 0.128 um (see `Known
-limits`_). The tap column gives the mean arrival at the loads of a lane's
+from its pins, or that changes M7 columns between its pins' rows, is given
+a pin stack, an M6 hop and one M7 column. In the clean sign-off run this
+rebuilt the guides of the trunk's upper net, the root net and both
+branches, and every shape of the 13 tree nets lies on M6 or M7 except the
+via stacks at their pins (``scripts/htree_layers.tcl``, 231 shapes). The
+tree nets carry no spacing rule. The tap column gives the mean arrival at the loads of a lane's
 ``clk`` pin, and for the spine the arrival at the output of its branch
 buffer ``clk_spine``. The measured
 arrivals at each tap and the insertion at the flops, from ``make
@@ -306,19 +310,22 @@ clock_check clock_table`` on the final layout, are:
 
 .. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 4.2 and 2.8 ps (limit 15). Flop skew across both
-levels: 68.7 and 43.4 ps (limit 100). Largest insertion: 475.9 ps at SS
-(limit 600). The figures are from the top's third closure run.
+Tap spread at SS and FF: 11.4 and 7.9 ps (limit 15). Flop skew across both
+levels: 54.1 and 32.2 ps (limit 100). Largest insertion: 447.6 ps at SS
+(limit 600). The figures are from the clean sign-off run. The tree stage
+put the four taps within 0.4 ps of each other; after routing, lanes 0 and 1
+are clocked about 11 ps after lanes 2 and 3 at SS.
 
 
 Known limits
 ------------
 
-- The engine is not signed off. Both levels give SIGNOFF PASS on the
-  layout of the top's third closure run, but the project's flat timing
-  misses hold at FF by 2.5 ps on an input port's path, and one 0.128 um
-  piece of the trunk runs on M5. ``make signoff`` has not been run from a
-  clean checkout.
+- Release 1.0 is not signed off. Both levels give SIGNOFF PASS, and flat
+  timing across both levels meets every target, in the clean sign-off run,
+  but the spine's shares of the lane's result and scan-input budgets are
+  overrun (see `Port budgets of the lane`_).
+- The trunk and H-tree run beside signal wires at minimum spacing, with no
+  spacing rule or shield, and crosstalk on them has not been analysed.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
@@ -327,9 +334,6 @@ Known limits
   twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
-- In the last whole sign-off run of the top, recorded in "Top third
-  closure run", the drc deck ran on 173 of the die's 864 windows. The
-  antenna check is not applicable at the top.
-- The SDC of mode ``shift`` of the third closure run's layout was written
-  by the same session of ``flow/views.tcl`` run by hand, after the run's
-  ``make views``; a later ``make views`` writes it with the other views.
+- In the top's sign-off run of the clean sign-off run the drc deck ran on
+  173 of the die's 864 windows. The antenna check is not applicable at the
+  top.

@@ -234,18 +234,18 @@ corrected at RTL freeze to the spine as synthesised, 47,008 logic cells
 against the estimate of 14,000, and rounded to 47,000. The size setting
 ``cells`` of each level is twice its estimate (42,000 for the lane, 94,000
 for the top), and the size check allows 1.5 times the setting. Measured
-counts are those of the whole sign-off runs recorded in "Lane rebuilt with
-routed hand-off views" (commit b937ebd) and "Top routed to GDS" (commit
-d752516): synthesised cells, and logic cells without buffers, ties and
-macros.
+counts are those of the sign-off runs in "Clean sign-off run" (commit
+52acff2, from an empty build): synthesised cells, and logic cells without
+buffers, ties and macros. The top's count includes the three timing
+changes made after the freeze.
 
 ===========================  ========  =========  ===========  =======  =======  ======
 Level                        Estimate  Corrected  Measured     Logic    Setting  Macros
 ===========================  ========  =========  ===========  =======  =======  ======
 ``pce_lane``, each           21,000    21,000     20,687       20,374   42,000   6
 ``pce_lane``, four           84,000    84,000     82,748       81,496            24
-``pce_top`` without lanes    14,000    47,000     49,863       47,008   94,000   4
-Total                        98,000    131,000    132,611      128,504           28
+``pce_top`` without lanes    14,000    47,000     50,446       47,694   94,000   4
+Total                        98,000    131,000    133,194      129,190           28
 ===========================  ========  =========  ===========  =======  =======  ======
 
 The difference between the top's estimate and its count is storage that
@@ -551,9 +551,14 @@ paths and the drivers of the failing pins are swapped from L to SL. The two
 flavours share every shape but the implant layer, so no wire moves and no
 reroute follows. A clock gate whose enable still misses setup is swapped
 last, and returned to L if hold then fails, since its gated branch arrives
-earlier in SL. Anything else is repaired by resizing and buffering, and the
-whole layout is routed again from its guides, which costs as much as the
-first detailed route.
+earlier in SL. The timer's slew check leaves out the SDC's clock-path
+limit of 60 ps, so the stage reads the input pins of every clock net
+against it and swaps the driver of a net over it in the same way, held
+tree cells included. Anything else is repaired by resizing and buffering,
+and the whole layout is routed again from its guides, which costs as much
+as the first detailed route. The repair's hold buffers are capped at 2% of
+the cells; the judgement after the reroute decides whether that was
+enough.
 
 
 Release

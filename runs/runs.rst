@@ -23,6 +23,28 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - 52acff2 from an empty build, 4a56458 from the ECO stage
+     - routed, ECO (flavour swaps and one clock driver), GDS, views, whole sign-off run in ``make signoff``: PASS, own checks pass
+     - +6.0
+     - 0
+     - +22.9 / +7.8
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,584 (cells after routing)
+     - 233.23 x 356.13
+     - `Clean sign-off run <clean_signoff.rst>`_
+   * - ``pce_lane``
+     - 52acff2 from an empty build
+     - routed, GDS, views, whole sign-off run in ``make signoff``: PASS
+     - +55.1
+     - 0
+     - +33.9 / +9.3
+     - 0
+     - 0
+     - 3,669 (cells after routing)
+     - 76.95 x 114.84
+     - `Clean sign-off run <clean_signoff.rst>`_
+   * - ``pce_top``
      - 6946eef to the tree, 369763a from global routing
      - routed, ECO (flavour swaps), GDS, whole sign-off run at 6ac2a27: PASS
      - +2.1

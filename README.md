@@ -10,62 +10,61 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-The design is **not signed off**, though both levels now give SIGNOFF
-PASS. The lane signs off at commit 41d7de5 on its layout of the lane closure
-run. The top, rebuilt from synthesis in its third closure run (commits
-6946eef and 369763a), signs off with all 30 checks. Two of the project's own
-checks still fail on that layout: flat timing misses hold at FF by 2.5 ps on
-an input port's path, and one 0.128 um piece of the clock trunk runs on M5.
-`make signoff` has not been run from a clean checkout, and release 1.0 has
-not been made. The misses are listed under Open items and in
-`signoff/pending`. The RTL is frozen (see the implementation plan, section
-"RTL freeze"), with three changes for timing since, each named in its run
-record.
+Both levels give SIGNOFF PASS, and the project's own checks pass, in the
+clean sign-off run: `make -j 2 signoff NUM_CORES=8` from a fresh clone with
+an empty `build/` at commit 52acff2, and again in the same build at commit
+4a56458 after an ECO change for one clock net's slew (see
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). Flat timing with
+extracted parasitics across both levels meets every target at both corners
+in both modes, which is the specification's completion condition. One item
+of the closure stays open: the spine's shares of two of the lane's port
+budgets are overrun, although every flat path through those pins meets
+timing. Release 1.0 is therefore not signed off (see Open items). The RTL
+is frozen (see the implementation plan, section "RTL freeze"), with three
+changes for timing since, each named in its run record.
 
 ## Targets
 
-Measured figures come from the lane's run at commit 4a456a6 (signed off
-again at 41d7de5) and the top's third closure run, built from synthesis at
-commit 6946eef and from global routing at 369763a and signed off at 6ac2a27,
-each with its record under
-`runs/` (see [runs/runs.rst](runs/runs.rst)). Routed figures are signoff's,
-on extracted parasitics, unless the row names the project's own scripts.
+Measured figures come from the second make of the clean sign-off run
+(commit 4a56458 from the top's ECO stage on, 52acff2 before it). Routed
+figures are signoff's, on extracted parasitics, unless the row names the
+project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top +2.1 ps | [lane closure](runs/lane_closure.rst), 4a456a6; [top third closure](runs/top_third_closure.rst), 6946eef / 369763a |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top +16.6 / +5.0 ps | as above |
-| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in the sign-off runs of 41d7de5 (lane) and 6ac2a27 (top), and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks` on the third closure run, and in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | [lane closure](runs/lane_closure.rst), 4a456a6 |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 47,762 cells without buffers and ties, with the three timing changes; size check passes; 63,269 cells after routing | [top third closure](runs/top_third_closure.rst), 6946eef / 369763a, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | [lane closure](runs/lane_closure.rst), 4a456a6 |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | [top third closure](runs/top_third_closure.rst), 6946eef / 369763a |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 407.2 to 475.9 / 246.5 to 289.9 ps (SS / FF), skew 68.7 / 43.4 ps, tap spread 4.2 / 2.8 ps | [top third closure](runs/top_third_closure.rst), 6946eef / 369763a, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 51.4 ps at TT (signoff), worst tree pin 57.2 ps at SS (own) | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | trunk and both branches on M7 and M6; 3 of 249 shapes on M5, one 0.128 um jog of the trunk: **missed** | `scripts/htree_layers.tcl` on the third closure run, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.00%; top 5.50% | `scripts/cell_shares.tcl`, third closure run |
-| Hold buffers | under 10% of cell area | lane 3.32%; top 4.68% | `scripts/cell_shares.tcl`, third closure run |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.63 / 1.49% | sign-off runs of 41d7de5 (lane) and 6ac2a27 (top) |
-| Flat timing | setup and hold met across both levels | setup +6.2 / +196.4 ps, hold +1.2 / -2.5 ps (SS / FF) in `func`, the miss on input ports' paths: **missed**; `shift` passes | `scripts/flat_timing.tcl`, third closure run |
-| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | flat slack through every group positive; the spine side overruns the results by 5.0 ps at SS and the scan inputs by 58.7 ps; hold shares of the spine side down to -19.8 ps: **missed** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, third closure run |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | sign-off runs of 41d7de5 and 6ac2a27 |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, third closure run |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks` on the third closure run, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs of 41d7de5 and 6ac2a27, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); sign-off runs of 41d7de5 and 6ac2a27 |
-| Sign-off | SIGNOFF PASS at both levels | lane: PASS (30 checks, 41d7de5); top: PASS (30 checks, 6ac2a27, drc on 173 of 864 windows) | [top third closure](runs/top_third_closure.rst) |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +55.1 ps; top +6.0 ps | [clean sign-off run](runs/clean_signoff.rst), 52acff2 / 4a56458 |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +33.9 / +9.3 ps (SS / FF); top +22.9 / +7.8 ps | as above |
+| Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, clean sign-off run, and in CI |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 23,993 placed | clean sign-off run |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,214 cells after routing | clean sign-off run, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | clean sign-off run |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | clean sign-off run |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 393.5 to 447.6 / 238.4 to 270.5 ps (SS / FF), skew 54.1 / 32.2 ps, tap spread 11.4 / 7.9 ps | clean sign-off run, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 44.3 ps at TT (signoff), worst tree pin 57.9 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 0 of 231 shapes off M6 and M7 away from a pin | `scripts/htree_layers.tcl`, clean sign-off run, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.00%; top 4.65% | `scripts/cell_shares.tcl`, clean sign-off run |
+| Hold buffers | under 10% of cell area | lane 3.32%; top 4.59% | `scripts/cell_shares.tcl`, clean sign-off run |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.409% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.63 / 1.49% | clean sign-off run |
+| Flat timing | setup and hold met across both levels | `func` setup +6.0 / +197.5 ps, hold +21.5 / +7.8 ps (SS / FF); `shift` hold +32.7 / +9.3 ps | `scripts/flat_timing.tcl`, clean sign-off run |
+| Lane port budgets | top 566 ps, results 700 ps, lane the rest, in `func` (the lane's SDC) | flat slack through every group positive; the spine side overruns the results by 35.9 ps at SS and the scan inputs by 58.0 ps; hold shares of the spine side down to -13.3 ps: **open** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, clean sign-off run |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | clean sign-off run |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, clean sign-off run |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, clean sign-off run, and in CI |
+| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, clean sign-off run, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | clean sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); clean sign-off run |
+| Sign-off | SIGNOFF PASS at both levels | lane: PASS (29 checks); top: PASS (29 checks, drc on 173 of 864 windows); `lock` passes in the working copy | [clean sign-off run](runs/clean_signoff.rst) |
 
 ## Closed and open
 
-Closed: the whole sign-off run of each level (SIGNOFF PASS), the function
-checks at both levels (design, bench, coverage, mutants), throughput,
-latency, reset, the outlines and sizes, cell shares, the clock tree across
-both levels (insertion, skew, tap spread, slew at every tree pin), scan
-shift, the abstract placed twice, and flat timing in mode `shift` and in
-mode `func` at SS. Open: the items below, each also in `signoff/pending`,
-and the run of `make signoff` from a clean checkout that the sign-off
-needs.
+Closed: the whole sign-off run of each level (SIGNOFF PASS) from one `make
+signoff`, the function checks at both levels (design, bench, coverage,
+mutants), throughput, latency, reset, the outlines and sizes, cell shares,
+the clock tree across both levels (insertion, skew, tap spread, slew at
+every tree pin), the H-tree's layers, scan shift, the floorplan, the
+abstract placed twice, and flat timing in both modes at both corners. Open:
+the lane's port budget shares and the other items below.
 
 ## Estimates
 
@@ -107,7 +106,7 @@ KLayout, Python 3 and GNU make, with OpenROAD-flow-scripts' asap7 platform in
 
     make DESIGN=pce_lane final views   # lane: synthesis to GDS, hand-off views
     make DESIGN=pce_top final views    # top on the lane's views, to GDS
-    make own_checks                    # cell shares, flat timing, clock tree, scan, reset, latency
+    make own_checks                    # floorplan, cell shares, flat timing, clock tree, H-tree, scan, reset, latency
     make port_budgets                  # the lane's port budgets against flat timing
     make lane_views                    # refresh the committed views of the lane
     make -j 2 signoff NUM_CORES=8      # both levels to GDS, signoff on each, own checks
@@ -129,8 +128,10 @@ results repeat at a fixed count. The runs here used 8. `make signoff`
 succeeds only on SIGNOFF PASS at both levels and clean own checks. With
 `-j 2` the lane's sign-off (4 threads, `LANE_SIGNOFF_JOBS`) runs beside the
 top's flow, and the own checks beside the top's sign-off; the verdicts are
-in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`. It has not been run end to end from a clean checkout. Its steps
-were run one by one as the records say.
+in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`.
+From an empty `build/` it took 3 hours at 8 threads (clean sign-off run).
+Give `make` the same `NUM_CORES` as the build it continues: the stage
+stamps hold the thread count, so another count rebuilds from synthesis.
 
 ## Test
 
@@ -151,31 +152,29 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- Flat timing misses hold at FF in mode `func` by 2.5 ps from
-  `vtx_data[130]`, and by 0.7 and 0.2 ps from `idx_data[11]` and
-  `idx_data[12]`, where sign-off reads +5.0 ps. The port budgets are set
-  from the mean clock arrival of the registers that a session sees. Flat,
-  that takes in the lanes' registers, which arrive 13 ps (FF) and 26 ps (SS)
-  before the spine's, while the flow repairs hold against the spine's mean
-  alone. The spine sits late because the lane's insertion report, which the
-  top's tree matches, counted the register files' read clocks. The report
-  now counts flops only (commit 59927b5), which has been run only to the
-  top's tree stage.
-- One 0.128 um jog of the clock trunk (`clknet_clk_trunk_1`) runs on M5,
-  3 of the tree's 249 shapes. Both branches of the H-tree now run on M7.
 - The lane's port budgets are overrun on the spine side, the results by
-  5.0 ps at SS (through the result FIFOs' entry gates) and the scan inputs
-  by 58.7 ps, while the flat slack through both is positive.
-- The ECO stage's repair-and-reroute branch, taken when hold, slew or
-  capacitance fail after routing, has not run on a layout since it was
-  changed, and the top's global-route script is a copy of the common one
-  with the top's margins and clock layers (to be merged when the lane is
-  next rebuilt).
-- The lane's drc check reads 36 of its 96 windows; that the register-file
-  bars are clean everywhere rests on the top's drc and on one deck run.
+  35.9 ps at SS in `func` (through the result FIFOs' entry gates, whose
+  enables wait on the empty-FIFO bypass) and the scan inputs by 58.0 ps
+  (their spine side holds the top `scan_in` port's own 377 ps as well),
+  while the flat slack through both is positive (+35.1 and +22.8 ps). In
+  the third closure run the results' overrun was 5.0 ps, when the spine was
+  clocked about 20 ps after the lanes' flops. This keeps release 1.0 from
+  being signed off.
+- The tap spread grew to 11.4 ps at SS (limit 15) in the clean sign-off
+  run, from 0.4 ps at the tree stage: lanes 0 and 1 are clocked 11 ps
+  after lanes 2 and 3. The rebuilt guides of the two H-tree branches are
+  the likely cause; it has not been read further.
+- The trunk and H-tree carry no spacing rule and run beside signal wires at
+  minimum spacing; crosstalk has not been analysed.
+- The ECO stage's repair-and-reroute branch has run once, on the lane in a
+  scratch copy with a raised hold uncertainty, and not at the top. The
+  top's global-route script is a copy of the common one with the top's
+  margins and clock layers (to be merged when the lane is next rebuilt).
+- The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
+  that the register-file bars are clean everywhere rests on the top's drc
+  and on one deck run.
 - Surviving mutants argued unobservable, not caught: top 5 and 22, lane 20
   and 106 (runs/mutants.rst).
 - The top's Liberty views carry no supply pins, and its abstract declares no
   symmetry, so each copy in the GPU is placed in R0.
-- `make signoff` has not been run end to end from a clean checkout, and
-  release 1.0 has not been made.
+- Release 1.0 has not been made.

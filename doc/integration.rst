@@ -11,8 +11,10 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-The design is not signed off. The open items are listed under `Known
-limits`_.
+Both levels give SIGNOFF PASS from one ``make signoff``, and flat timing
+across both levels meets every target. Release 1.0 is not signed off,
+because of one open item of the lane's port budgets; it and the other
+limits are listed under `Known limits`_.
 
 
 Placement

@@ -568,4 +568,8 @@ Release 1.0 is made with ``signoff run --release`` on both levels, from the
 routed databases of one ``make -j 2 signoff NUM_CORES=8`` run from a clean
 checkout. Nothing may be open. If a miss still stands after three
 different, well-founded attempts, the release is not signed off, and the
-README lists the miss with its best figure and cause. Release 1.0 has not been made.
+README lists the miss with its best figure and cause. ``signoff run
+--release`` passes on both levels on the databases of "Clean sign-off run",
+but release 1.0 has not been marked, because the spine's shares of the
+lane's result and scan-input budgets are overrun (see the integration
+notes, section "Port budgets of the lane").

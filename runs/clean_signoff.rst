@@ -185,6 +185,23 @@ from an empty ``build/`` at 4a56458 was started at 18:06 UTC to show the
 same result in one run; see the runs table for its outcome.
 
 
+Release bars
+------------
+
+``signoff run --release`` was run on both levels from the working copy at
+1f88b27, on the databases of the second make, with the locked files beside
+it::
+
+    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS pce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs include ``lock`` and compare their figures with
+``runs/signoff.csv`` (``record``, 18 of 18 items within 2%), which was left
+as recorded from earlier runs. The drc deck ran on the same 173 of 864 and
+36 of 96 windows. Release 1.0 was not marked, because the lane's
+port-budget item in ``signoff/pending`` is still open.
+
+
 Against the third closure run
 -----------------------------
 

@@ -19,7 +19,8 @@ extracted parasitics across both levels meets every target at both corners
 in both modes, which is the specification's completion condition. One item
 of the closure stays open: the spine's shares of two of the lane's port
 budgets are overrun, although every flat path through those pins meets
-timing. Release 1.0 is therefore not signed off (see Open items). The RTL
+timing. `signoff run --release` passes on both levels, but release 1.0
+is not signed off because of that item (see Open items). The RTL
 is frozen (see the implementation plan, section "RTL freeze"), with three
 changes for timing since, each named in its run record.
 
@@ -177,4 +178,6 @@ are in [runs/mutants.rst](runs/mutants.rst).
   and 106 (runs/mutants.rst).
 - The top's Liberty views carry no supply pins, and its abstract declares no
   symmetry, so each copy in the GPU is placed in R0.
-- Release 1.0 has not been made.
+- Release 1.0 has not been marked. `signoff run --release` passes on both
+  levels on the clean sign-off run's databases (30 checks each, with
+  `lock`), but the port-budget item above is open.

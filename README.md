@@ -147,8 +147,9 @@ with the floorplan check, and `signoff run --early` on the lane's globally
 placed database and on the top's synthesised netlist. The top's early check
 reads the lane's committed views (`-D lane_views=views/pce_lane`), so CI
 routes nothing. Each step's time is written to `build/ci/steps.txt`. On a
-clean clone with an empty HOME, `.ci/run` took 14.1 minutes with 8 cores at
-commit e876ebe (11.1 minutes at 7281330 with the machine to itself). The mutant draws and their survivors
+clean clone with an empty HOME, `.ci/run` took 13.8 minutes with 8 cores at
+commit 1f88b27, beside a detailed route of the top (11.1 minutes at 7281330
+with the machine to itself). The mutant draws and their survivors
 are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items

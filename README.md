@@ -10,10 +10,11 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-Both levels give SIGNOFF PASS, and the project's own checks pass, in the
-clean sign-off run: `make -j 2 signoff NUM_CORES=8` from a fresh clone with
-an empty `build/` at commit 52acff2, and again in the same build at commit
-4a56458 after an ECO change for one clock net's slew (see
+Both levels give SIGNOFF PASS in the clean sign-off run, `make -j 2 signoff
+NUM_CORES=8` from a fresh clone with an empty `build/` at commit 52acff2.
+One own check failed there, with one clock-tree pin at 60.9 ps against 60.
+After an ECO change for it (4a56458), the same make, run again in that
+build from the top's ECO stage, passed with every own check (see
 [runs/clean_signoff.rst](runs/clean_signoff.rst)). Flat timing with
 extracted parasitics across both levels meets every target at both corners
 in both modes, which is the specification's completion condition. One item

@@ -180,9 +180,20 @@ SLVT share, top            4.65%                    4.65%
 Own checks                 clock check fails at SS  all pass
 =========================  =======================  =================
 
-The figures of the README's targets table come from the second make. A make
-from an empty ``build/`` at 4a56458 was started at 18:06 UTC to show the
-same result in one run; see the runs table for its outcome.
+The figures of the README's targets table come from the second make.
+
+
+Third make
+----------
+
+A third ``make -j 2 signoff NUM_CORES=8``, from another fresh clone with an
+empty ``build/`` at 4a56458, was started at 18:06 UTC to show the same
+result in one run. Its lane passed its sign-off run (SIGNOFF PASS, 29
+checks), and its top's ECO stage gave the same figures and the same 72
+swaps as the second make. Its databases are byte-identical to the second
+make's (same MD5) for the lane's final database and for the top's tree,
+global-route, route, ECO and fill stages. At 20:40 UTC its top was in the final stage, and its sign-off verdict is
+not part of this record.
 
 
 Release bars

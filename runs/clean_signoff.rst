@@ -192,8 +192,8 @@ result in one run. Its lane passed its sign-off run (SIGNOFF PASS, 29
 checks), and its top's ECO stage gave the same figures and the same 72
 swaps as the second make. Its databases are byte-identical to the second
 make's (same MD5) for the lane's final database and for the top's tree,
-global-route, route, ECO and fill stages. At 20:40 UTC its top was in the final stage, and its sign-off verdict is
-not part of this record.
+global-route, route, ECO and fill stages. At 20:37 UTC its top was writing
+its views, and its sign-off verdict is not part of this record.
 
 
 Release bars

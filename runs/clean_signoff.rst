@@ -207,8 +207,11 @@ it::
     SIGNOFF PASS pce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both runs include ``lock`` and compare their figures with
-``runs/signoff.csv`` (``record``, 18 of 18 items within 2%), which was left
-as recorded from earlier runs. The drc deck ran on the same 173 of 864 and
+``runs/signoff.csv`` (``record``, 18 of 18 items within 2%), which then
+held earlier runs' figures. A ``signoff run --record`` of each level on the
+same databases afterwards (SIGNOFF PASS, 29 checks each) renewed the file:
+the lane's figures were unchanged, and the top's now give setup +6.0 ps,
+hold +7.8 ps, 50,446 synthesised cells and 301.3 mW. The drc deck ran on the same 173 of 864 and
 36 of 96 windows. Release 1.0 was not marked, because the lane's
 port-budget item in ``signoff/pending`` is still open.
 

@@ -192,8 +192,18 @@ result in one run. Its lane passed its sign-off run (SIGNOFF PASS, 29
 checks), and its top's ECO stage gave the same figures and the same 72
 swaps as the second make. Its databases are byte-identical to the second
 make's (same MD5) for the lane's final database and for the top's tree,
-global-route, route, ECO and fill stages. At 20:37 UTC its top was writing
-its views, and its sign-off verdict is not part of this record.
+global-route, route, ECO, fill and final stages, and for the top's LEF. The
+two GDS files have the same size and differ in 1,524 bytes, as the write
+dates that GDS records hold would; they were not compared further. The make
+ended without error at 21:21 UTC::
+
+    SIGNOFF PASS pce_lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS pce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make own_checks`` passed in full (status 0), and the top's figures equal
+the second make's: setup +6.0 ps, hold +7.8 ps at FF, 301.3 mW, 63,214
+cells. This is the one ``make signoff`` from a clean checkout that the
+closure asks for, at 4a56458, in 3 h 15 min beside other runs.
 
 
 Release bars

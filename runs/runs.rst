@@ -23,7 +23,7 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
-     - 52acff2 from an empty build, 4a56458 from the ECO stage
+     - 52acff2 from an empty build, 4a56458 from the ECO stage; again from an empty build at 4a56458, identical
      - routed, ECO (flavour swaps and one clock driver), GDS, views, whole sign-off run in ``make signoff``: PASS, own checks pass
      - +6.0
      - 0

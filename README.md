@@ -14,8 +14,9 @@ Both levels give SIGNOFF PASS in the clean sign-off run, `make -j 2 signoff
 NUM_CORES=8` from a fresh clone with an empty `build/` at commit 52acff2.
 One own check failed there, with one clock-tree pin at 60.9 ps against 60.
 After an ECO change for it (4a56458), the same make, run again in that
-build from the top's ECO stage, passed with every own check (see
-[runs/clean_signoff.rst](runs/clean_signoff.rst)). Flat timing with
+build from the top's ECO stage, passed with every own check. A third make
+from another empty `build/` at 4a56458 then passed in one run, with
+byte-identical databases (see [runs/clean_signoff.rst](runs/clean_signoff.rst)). Flat timing with
 extracted parasitics across both levels meets every target at both corners
 in both modes, which is the specification's completion condition. One item
 of the closure stays open: the spine's shares of two of the lane's port

@@ -105,10 +105,10 @@ First review
      - medium
      - Split 0.5% in the lane and 2.5% at the top. Bump pitch derived from the
        power estimate.
-     - The ir check of each level's sign-off run: lane 0.41% on VDD and
-       0.39% on VSS (41d7de5), top 1.22% on VDD and 1.10% on VSS in the
-       top's third closure run (sign-off at 6ac2a27), after the causes in
-       the run record "Top IR drop" were fixed.
+     - The ir check of each level's sign-off run in "Clean sign-off run"
+       (52acff2 and 4a56458): lane 0.41% on VDD and 0.39% on VSS, top 1.22%
+       on VDD and 1.10% on VSS, after the causes in the run record "Top IR
+       drop" were fixed.
    * - R12
      - A one-bit draw tag aliases when an empty draw lets the index side run
        two draws ahead.

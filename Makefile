@@ -294,7 +294,7 @@ session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, 
 TOP_REPORTS := build/pce_top/reports
 
 own_checks:
-	$(MAKE) -k check cell_shares flat_timing clock_check lane_clock_check htree_layers place_twice scan_shift reset_sim latency; status=$$?; \
+	$(MAKE) -k check cell_shares flat_timing port_budgets clock_check lane_clock_check htree_layers place_twice scan_shift reset_sim latency; status=$$?; \
 		$(MAKE) clock_table clock_picture && exit $$status
 
 # the top's abstract placed twice as a hard macro in a scratch block

@@ -56,19 +56,79 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 # output leaves a register at the lane's edge. Of the 913 ps left after
 # setup uncertainty, the spine side of an input path spends a clock-to-output
 # and up to 200 um of buffered wire, about 300 ps at SS, so the top takes
-# 60% of the period (566 ps) and the lane keeps 347 ps. The results are not
-# registered on the spine side: an empty result FIFO passes them straight to
-# the prefix sum's selection and compaction, which the latency of 17 cycles
-# needs. The top therefore takes 700 ps on res_valid, res_token, res_keep,
-# res_untested and res_index, and the lane 213 ps, which covers its edge
-# register's clock-to-output and the output buffer (192 ps at SS in the
-# first routed lane). In shift every port takes 40% of the period.
+# 60% of the period (566 ps) and the lane keeps 347 ps.
+#
+# The results are not registered on the spine side: an empty result FIFO
+# passes them straight to the prefix sum's selection and compaction, which
+# the latency of 17 cycles needs, and the FIFO entries' clock gates take
+# their enables about 130 ps before the flops' clock. The top therefore
+# takes 740 ps on res_valid, res_token, res_keep, res_untested and
+# res_index, and the lane 173 ps, which covers its edge register's
+# clock-to-output and the output buffer (168 ps at SS, flat, in the clean
+# sign-off run). With 700 ps the spine side overran its share by 35.9 ps
+# in that run while the lane side kept 45.1 ps.
+#
+# The scan ports' spine side holds the top scan port's own 40% of the
+# period as well as the spine's wire to the lane. scan_out takes 600 ps in
+# func (the lane 313 ps); in shift both scan_in and scan_out take 4,400 ps
+# and the lane 5,570 ps. Every other port takes 40% of the period in shift.
+#
+# Hold: inputs may change at the mean clock arrival (-min 0). Every output
+# holds its value at least 16 ps beyond the hold uncertainty after it, which
+# the edge register's clock-to-output gives; the spine's clock gates and
+# flops are clocked up to about 13 ps after the lanes' mean.
 set budget [dict get {func 566 shift 4000} $mode]
-set result_budget [dict get {func 700 shift 4000} $mode]
+set result_budget [dict get {func 740 shift 4000} $mode]
+set scan_budget [dict get {func 600 shift 4400} $mode]
+set scan_in_budget [dict get {func 566 shift 4400} $mode]
+set output_hold 16
 set results [matching ports {res_valid res_token res_keep res_untested res_index*}]
+set scan_inputs [matching ports scan_in*]
+set scan_outputs [matching ports scan_out*]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $scan_in_budget $scan_inputs
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -max $result_budget $results
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min -$output_hold [all_outputs]
+
+# scan inputs in func
+# scan_in reaches only the SI pins of scan flops, and a scan flop captures
+# D while its SE pin is low, which scan_en holds in func by the case
+# analysis above. A value on scan_in is therefore never captured in func,
+# and its setup is not timed in that mode; hold stays timed, and shift
+# times both. The fanout is checked here, so that any other endpoint stops
+# the session. Before scan is stitched scan_in has no fanout and no path.
+# The timing views are written with every arc, since the top times them in
+# both modes with its own case analysis.
+proc scan_in_ends {ports} {
+    set ends {}
+    set nets {}
+    foreach port $ports {
+        lappend nets {*}[get_nets -quiet [get_full_name $port]]
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set pin_name [get_full_name $pin]
+            set ref_name [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(BUF|HB)} $ref_name]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            } elseif {[string match */SI $pin_name] && [string match SDFH* $ref_name]} {
+                lappend ends $pin
+            } else {
+                error "pce_lane.sdc: scan_in reaches $pin_name of $ref_name, not the SI pin of a scan flop"
+            }
+        }
+        set nets $next
+    }
+    return $ends
+}
+set scan_in_ends [scan_in_ends $scan_inputs]
+if {$mode eq "func" && [llength $scan_in_ends]
+    && !([info exists ::timing_model_views] && $::timing_model_views)} {
+    # false path: scan_in is captured only in shift (reason above)
+    set_false_path -setup -from $scan_inputs
+}

@@ -165,12 +165,19 @@ if {$view eq "lef"} {
 }
 
 # the views are written from the SDC without the port driver, which
-# write_timing_model would add to every arc of the clock pin, and without
-# the derates, which the top applies to the whole model.
+# write_timing_model would add to every arc of the clock pin, without the
+# derates, which the top applies to the whole model, and without the
+# lane's func-only false path on scan_in.
 set ::clock_tree_built 1
 set ::timing_model_views 1
 read_constraints func
 unset_timing_derate
+# the views serve both modes: scan_en is left free, so that its arcs and the
+# scan arcs are in the model, and the top's own case analysis decides which
+# of them it times in each mode.
+if {[llength [get_ports -quiet scan_en]]} {
+    unset_case_analysis [get_ports scan_en]
+}
 read_spef $results/$design.spef
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $results/${design}_$view.lib
 mark_generated $results/${design}_$view.lib "/* $generator */"

@@ -16,14 +16,26 @@ set port_groups {
     "reset"                  in  {rst_n}
 }
 
-# budgets of the lane's constraints, ps
+# budgets of the lane's constraints (constraints/pce_lane.sdc), ps
 # The lane's input and output delays are the spine's share, and the lane
-# keeps the rest of the period after setup uncertainty.
+# keeps the rest of the period after setup uncertainty. An empty budget is a
+# path whose setup the lane does not time in that mode.
 set period [dict get {func 943.0 shift 10000.0} $mode]
-set spine_budget [dict get {func 566.0 shift 4000.0} $mode]
 set setup_uncertainty 30.0
 set hold_uncertainty 8.0
-set lane_budget [expr {$period - $setup_uncertainty - $spine_budget}]
+# every output holds its value this long beyond the hold uncertainty
+set output_hold 16.0
+proc spine_budget {group direction mode} {
+    switch -- "$group,$direction,$mode" {
+        "results,out,func" { return 740.0 }
+        "scan,out,func" { return 600.0 }
+        "scan,in,func" { return "" }
+        "scan,out,shift" - "scan,in,shift" { return 4400.0 }
+    }
+    return [dict get {func 566.0 shift 4000.0} $mode]
+}
+set spine_budget 566.0
+set lane_budget 347.0
 
 # mean clock arrival at each lane's flops, ps
 lassign [flop_arrivals] flops found
@@ -79,6 +91,9 @@ proc through_pins {lane pins direction side} {
 # the rest of the flat slack, so the two shares add up to it.
 proc split_slack {direction check slack offset} {
     global spine_budget lane_budget hold_uncertainty
+    if {$check eq "setup" && $spine_budget eq ""} {
+        return [list "" ""]
+    }
     if {$check eq "setup"} {
         if {$direction eq "in"} {
             set spine [expr {$spine_budget - $offset}]
@@ -90,14 +105,14 @@ proc split_slack {direction check slack offset} {
     if {$direction eq "in"} {
         return [list $offset [expr {$slack - $offset}]]
     }
-    set lane [expr {$offset - $hold_uncertainty}]
+    set lane [expr {$offset - $hold_uncertainty - $::output_hold}]
     return [list [expr {$slack - $lane}] $lane]
 }
 
 set report $reports/port_budgets_${mode}_$corner.txt
 set handle [open $report w]
 session_heading $handle "lane port budgets"
-puts $handle [format "budgets: spine %.0f ps, lane %.0f ps, period %.0f ps" $spine_budget $lane_budget $period]
+puts $handle [format "period %.0f ps; setup uncertainty %.0f ps; outputs hold %.0f ps beyond the hold uncertainty" $period $setup_uncertainty $output_hold]
 dict for {lane value} $mean_arrival {
     puts $handle [format "mean clock arrival at the flops of %s: %.1f ps" $lane $value]
 }
@@ -107,13 +122,8 @@ set failures {}
 foreach {group direction patterns} $port_groups {
     set started [clock seconds]
 
-    # the results pass the spine's empty result FIFOs into the prefix sum,
-    # so the top takes 700 ps of them
-    set spine_budget [dict get {func 566.0 shift 4000.0} $mode]
-    if {$group eq "results" && $mode eq "func"} {
-        set spine_budget 700.0
-    }
-    set lane_budget [expr {$period - $setup_uncertainty - $spine_budget}]
+    set spine_budget [spine_budget $group $direction $mode]
+    set lane_budget [expr {$spine_budget eq "" ? "" : $period - $setup_uncertainty - $spine_budget}]
     set pins {}
     foreach lane $lanes {
         foreach pattern $patterns {
@@ -144,6 +154,9 @@ foreach {group direction patterns} $port_groups {
                 set offset [expr {$arrival - [dict get $mean_arrival $lane]}]
                 lassign [split_slack $direction $check $slack $offset] spine inside
                 foreach key [list $check,flat $check,spine $check,lane] value [list $slack $spine $inside] {
+                    if {$value eq ""} {
+                        continue
+                    }
                     if {![dict exists $worst $key] || $value < [lindex [dict get $worst $key] 0]} {
                         dict set worst $key [list $value $lane]
                     }
@@ -153,9 +166,21 @@ foreach {group direction patterns} $port_groups {
     }
     set cells {}
     foreach key {setup,spine setup,lane setup,flat hold,spine hold,lane hold,flat} {
-        lappend cells [expr {[dict exists $worst $key] ? [format %.1f [lindex [dict get $worst $key] 0]] : "none"}]
+        if {[dict exists $worst $key]} {
+            lappend cells [format %.1f [lindex [dict get $worst $key] 0]]
+        } elseif {$spine_budget eq "" && $key in {setup,spine setup,lane}} {
+            lappend cells "false"
+        } else {
+            lappend cells "none"
+        }
     }
     lappend rows [list $group $direction [llength $pins] $spine_budget $lane_budget {*}$cells]
+    # each side must keep its share: a negative share is a budget overrun
+    foreach key {setup,spine setup,lane hold,spine hold,lane} {
+        if {[dict exists $worst $key] && [lindex [dict get $worst $key] 0] < 0} {
+            lappend failures [format "%s (%s): %s share %.1f ps in %s" $group $direction $key {*}[dict get $worst $key]]
+        }
+    }
     puts $handle [format "\n%s (%s), %d pins, %d paths (%d s)" \
         $group $direction [llength $pins] $paths [expr {[clock seconds] - $started}]]
     dict for {key value} $worst {
@@ -169,7 +194,10 @@ set table $reports/port_budgets_${mode}_$corner.rst
 set rst [open $table w]
 foreach row $rows {
     lassign $row group direction count spine_budget lane_budget setup_spine setup_lane setup_flat hold_spine hold_lane hold_flat
-    set line [format "%-22s  %-6s  %-6s  %-6s  %5d  %6.0f  %6.0f  %8s  %8s  %8s  %8s  %8s  %8s" \
+    foreach name {spine_budget lane_budget} {
+        set $name [expr {[set $name] eq "" ? "false" : [format %.0f [set $name]]}]
+    }
+    set line [format "%-22s  %-6s  %-6s  %-6s  %5d  %6s  %6s  %8s  %8s  %8s  %8s  %8s  %8s" \
         $group $direction $mode $corner $count $spine_budget $lane_budget \
         $setup_spine $setup_lane $setup_flat $hold_spine $hold_lane $hold_flat]
     puts $rst $line

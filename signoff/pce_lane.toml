@@ -24,12 +24,13 @@ name = "shift"
 sdc = ["constraints/pce_lane.sdc"]
 
 # per-partition port budgets, derived in constraints/pce_lane.sdc from the
-# top's paths across the channel
+# top's paths across the channel. Every output holds 16 ps beyond the hold
+# uncertainty after the mean clock arrival.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.566]
-output_ns = [0.0, 0.566]
+output_ns = [-0.016, 0.566]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -38,7 +39,16 @@ load_ff = 10
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.700]
+output_ns = [-0.016, 0.740]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# the spine side of the scan outputs holds the top scan_out port's own
+# 40% of the period
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.016, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -46,7 +56,22 @@ load_ff = 10
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.016, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# the spine side of the scan ports holds the top scan port's own 4 ns
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.016, 4.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -10,14 +10,28 @@ source flow/clock_layers.tcl
 release_clock_layers
 
 # The spine tree's nets route without the double-spacing rule that the
-# tree builder gives them (the scripted trunk and H-tree never had one).
-# With it the router held
+# tree builder gives them. With it the router held
 # overflow around the result FIFOs' entry clocks for 50 passes at a time
 # and then dropped the rule from one net a round (GRT-0273): 5 rounds and
 # 28 minutes in one run, more than 7 rounds in the next.
 foreach net $::released_clock_nets {
     $net setNonDefaultRule NULL
 }
+
+# trunk and H-tree spacing
+# A result net on the next M7 track of the east H-tree branch coupled 13 fF
+# into it over 110 um, against under 1 fF on the west branch, and clocked
+# lanes 0 and 1 11 ps after lanes 2 and 3 (clean sign-off run). The held
+# nets therefore keep double spacing on the clock layers.
+create_ndr -name clock_trunk -width {*1} -spacing [list M1:M5 *1 $min_clock_layer:$max_routing_layer *2]
+set spaced 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [regexp $held_clock_nets [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr spaced
+    }
+}
+utl::report "global_route: $spaced trunk and H-tree nets with double spacing"
 
 # the reserved M6 bands are obstructions in the database, so the router
 # counts a third fewer M6 tracks without a further adjustment.

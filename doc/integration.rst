@@ -11,10 +11,11 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-Both levels give SIGNOFF PASS from one ``make signoff``, and flat timing
-across both levels meets every target. Release 1.0 is not signed off,
-because of one open item of the lane's port budgets; it and the other
-limits are listed under `Known limits`_.
+Both levels give SIGNOFF PASS with the release bars on the layout of the
+release sign-off run, and flat timing across both levels meets every
+target. Release 1.0 is not signed off, because two shares of the lane's
+port budgets are short by up to 7.2 ps; they and the other limits are
+listed under `Known limits`_.
 
 
 Placement
@@ -134,11 +135,11 @@ shared between the levels because their drops add: 0.5% inside the lane and
 ==============  =====  =========================  =========================
 Level           Share  Measured drop              Run
 ==============  =====  =========================  =========================
-``pce_lane``    0.5%   0.409% VDD, 0.390% VSS     clean sign-off, 52acff2
-``pce_top``     2.5%   1.22% VDD, 1.10% VSS       clean sign-off, 4a56458
+``pce_lane``    0.5%   0.444% VDD, 0.390% VSS     release sign-off, 1bd93fb
+``pce_top``     2.5%   1.22% VDD, 1.10% VSS       release sign-off, 1bd93fb
 ==============  =====  =========================  =========================
 
-In all the engine drops 1.63% on VDD and 1.49% on VSS, within the 3%. These
+In all the engine drops 1.67% on VDD and 1.49% on VSS, within the 3%. These
 figures are estimates, because the top's rests on the lane's abstract and
 both rest on the typical-only models of the register files and staging
 RAMs.
@@ -204,7 +205,7 @@ Chains              Flops each  Where
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of the clean sign-off run, read by
+The lengths are those of the routed layout of the release sign-off run, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -216,10 +217,27 @@ Port budgets of the lane
 Every lane input is registered at the lane's edge, and every output leaves a
 register there. In mode ``func`` the lane's SDC gives the spine 60% of the
 period (566 ps) in each direction, and the lane keeps the 347 ps left after
-setup uncertainty. The results are the exception: an empty result FIFO at
-the spine passes them straight into the prefix sum, so the spine takes
-700 ps of them and the lane 213 ps. In mode ``shift`` the spine
-takes 40% of the period. Minimum delays are 0 on both sides.
+setup uncertainty. Three groups differ:
+
+- The results pass an empty result FIFO at the spine straight into the
+  prefix sum, and the FIFO entries' clock gates take their enables about
+  130 ps before the flops' clock. The spine takes 740 ps of them and the
+  lane 173 ps, which covers its edge register and output buffer.
+- The lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through
+  wire and buffers alone, so their spine side also holds the top port's own
+  budget (377 ps in ``func``, 4,000 ps in ``shift``). ``scan_out`` takes
+  600 ps in ``func``, and both take 4,400 ps in ``shift``.
+- The setup of ``scan_in`` is not timed in the lane in mode ``func``. It
+  reaches only the scan input (SI) of scan flops, which capture their data
+  input while ``scan_en`` is low, and the lane's SDC stops the session if
+  any other endpoint appears in its fanout. Its hold is timed in both modes,
+  and the top times its setup flat.
+
+In mode ``shift`` the spine takes 40% of the period on every other port.
+Inputs may change at the lanes' mean clock arrival (minimum input delay 0),
+and every output holds its value 16 ps beyond the hold uncertainty after
+it (minimum output delay -16 ps), since the spine's clock gates and flops
+are clocked up to about 13 ps after the lanes' mean.
 
 =================================================  =====  ======  ======  ======  ======
 Group                                              Dir    Spine   Lane    Spine   Lane
@@ -227,42 +245,41 @@ Group                                              Dir    Spine   Lane    Spine 
 =================================================  =====  ======  ======  ======  ======
 index to lane (``tri_*`` except ``tri_credit``)    in     566     347     4,000   5,970
 vertex write broadcast (``vw_*``)                  in     566     347     4,000   5,970
-results (``res_*``)                                out    700     213     4,000   5,970
+results (``res_*``)                                out    740     173     4,000   5,970
 queue credits (``tri_credit``)                     out    566     347     4,000   5,970
 result credits (``res_credit``)                    in     566     347     4,000   5,970
-scan (``scan_en``, ``scan_in``)                    in     566     347     4,000   5,970
-scan (``scan_out``)                                out    566     347     4,000   5,970
+scan enable (``scan_en``)                          in     566     347     4,000   5,970
+scan inputs (``scan_in``)                          in     none    none    4,400   5,570
+scan outputs (``scan_out``)                        out    600     313     4,400   5,570
 reset (``rst_n``)                                  in     566     347     4,000   5,970
 =================================================  =====  ======  ======  ======  ======
 
-Budgets are in ps. ``make port_budgets`` (``scripts/port_budgets.tcl``)
+Budgets are in ps. ``scan_en`` is held by case analysis in both modes, so it
+has no timed path. ``make port_budgets`` (``scripts/port_budgets.tcl``)
 times both levels' routed netlists and parasitics flat, one sta session a
 mode and corner. For each group of each lane it takes the worst path to every
 endpoint through the group's pins and splits it at the lane's port buffer.
 The spine's share of an input runs from the lane's mean clock arrival to the
 data at that buffer, and so does the lane's share of an output. The other
 side keeps the rest of the flat slack, and the lane's side carries the clock
-uncertainty. The table gives the worst share of each side, which may come
-from different paths, and ``make port_budgets`` writes it. The
-lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through wire and
-buffers alone, so their spine side also holds the top port's own budget
-(377 ps in ``func``, 4,000 ps in ``shift``).
+uncertainty and, for outputs, the 16 ps of hold. The table gives the worst
+share of each side, which may come from different paths, and ``false``
+where the lane does not time the group's setup. ``make port_budgets``
+writes it and fails where a share is negative.
 
-The worst shares in the clean sign-off run, in ps, negative where a
+The worst shares in the release sign-off run, in ps, negative where a
 side overruns its budget:
 
 .. include:: tables/port_budgets.rst
 
-Every flat slack through the lane pins is positive. The spine side
-overruns on the results at SS in mode ``func`` (-35.9 ps, through the result
-FIFOs' entry gates, whose enables wait on the empty-FIFO bypass), on the scan
-inputs and outputs, whose spine side holds the top port's budget too, and on
-the scan ports in mode ``shift``. The spine's hold shares of the results (in
-``func``) and of the credits to the spine are negative (down to -13.3 ps),
-and the lane's side more than covers them. The results' overrun was 5.0 ps
-in the third closure run, whose spine was clocked about 20 ps after the
-lanes' flops; with the spine matched to the lanes' flops it is the open item
-that keeps release 1.0 from being signed off.
+Every flat slack through the lane pins is positive, and every share but
+two. The lane side of the results is 7.2 ps short at SS in mode ``func``
+(lane 2), while the spine side keeps 15.9 ps, so a split of about 730 and
+183 ps would hold both. The lane's own sign-off reads the same outputs at
++20.2 ps against 740 ps, and the difference between the two readings has
+not been traced. The spine's hold share of the index inputs is -0.3 ps at
+FF in mode ``shift``. These two shares keep release 1.0 from being signed
+off.
 
 
 Clock tree of the top
@@ -300,11 +317,14 @@ trunk and branch buffers stand clear of the M7 supply straps, and in global
 routing only the trunk and H-tree nets are held to M6 and M7. After the
 repairs' incremental routes, a held net whose guides leave M6 and M7 away
 from its pins, or that changes M7 columns between its pins' rows, is given
-a pin stack, an M6 hop and one M7 column. In the clean sign-off run this
-rebuilt the guides of the trunk's upper net, the root net and both
-branches, and every shape of the 13 tree nets lies on M6 or M7 except the
-via stacks at their pins (``scripts/htree_layers.tcl``, 231 shapes). The
-tree nets carry no spacing rule. The tap column gives the mean arrival at the loads of a lane's
+a pin stack, an M6 hop and one M7 column. In the release sign-off run this
+rebuilt the guides of the east branch and two root delay nets, and every
+shape of the 18 tree nets lies on M6 or M7 except the via stacks at their
+pins (``scripts/htree_layers.tcl``, 291 shapes). From global routing on,
+the held nets keep double spacing on M6 and M7, since a result net on the
+next M7 track of one branch clocked two lanes 11 ps late in the clean
+sign-off run (see the run record "Clock coupling and tap spread"). The tap
+column gives the mean arrival at the loads of a lane's
 ``clk`` pin, and for the spine the arrival at the output of its branch
 buffer ``clk_spine``. The measured
 arrivals at each tap and the insertion at the flops, from ``make
@@ -312,22 +332,27 @@ clock_check clock_table`` on the final layout, are:
 
 .. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 11.4 and 7.9 ps (limit 15). Flop skew across both
-levels: 54.1 and 32.2 ps (limit 100). Largest insertion: 447.6 ps at SS
-(limit 600). The figures are from the clean sign-off run. The tree stage
-put the four taps within 0.4 ps of each other; after routing, lanes 0 and 1
-are clocked about 11 ps after lanes 2 and 3 at SS.
+Tap spread at SS and FF: 0.5 and 2.4 ps (limit 15). Flop skew across both
+levels: 72.0 and 45.9 ps (limit 100). Largest insertion: 538.8 ps at SS
+(limit 600). The figures are from the release sign-off run. The spine's own
+tree sets the skew and the insertion. In that run its trim step added 61
+``BUFx2``, five in series ahead of one second-level buffer, and the latency
+match nine delay buffers on the H-tree.
 
 
 Known limits
 ------------
 
-- Release 1.0 is not signed off. Both levels give SIGNOFF PASS, and flat
-  timing across both levels meets every target, in the clean sign-off run,
-  but the spine's shares of the lane's result and scan-input budgets are
-  overrun (see `Port budgets of the lane`_).
-- The trunk and H-tree run beside signal wires at minimum spacing, with no
-  spacing rule or shield, and crosstalk on them has not been analysed.
+- Release 1.0 is not signed off. Both levels give SIGNOFF PASS with the
+  release bars, and flat timing across both levels meets every target, in
+  the release sign-off run, but the lane's share of the results is 7.2 ps
+  short and the spine's hold share of the index inputs 0.3 ps short (see
+  `Port budgets of the lane`_).
+- The trunk and H-tree have double spacing on M6 and M7 but no shield.
+  Crosstalk was bounded on the clean sign-off run's layout only, by scaling
+  coupling capacitance (run record "Clock coupling and tap spread"): the
+  scripted tree was safe for delay, and the spine's own tree could take the
+  worst setup path to -12.1 ps at SS.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
@@ -336,6 +361,6 @@ Known limits
   twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
-- In the top's sign-off run of the clean sign-off run the drc deck ran on
+- In the top's sign-off run of the release sign-off run the drc deck ran on
   173 of the die's 864 windows. The antenna check is not applicable at the
   top.

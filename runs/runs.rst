@@ -23,6 +23,28 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - 31a4bc6 from an empty build, 6ba49ba from global routing
+     - routed, ECO (52 flavour swaps), GDS, views, whole sign-off run: PASS with the release bars; two port-budget shares short (own check)
+     - +4.3
+     - 0
+     - +27.4 / +8.7
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,629 (cells after routing)
+     - 233.23 x 356.13
+     - `Release sign-off run <release_signoff.rst>`_
+   * - ``pce_lane``
+     - 31a4bc6 from an empty build
+     - routed, GDS, views, whole sign-off run: PASS with the release bars
+     - +20.2
+     - 0
+     - +32.0 / +10.0
+     - 0
+     - 0
+     - 3,670 (cells after routing)
+     - 76.95 x 114.84
+     - `Release sign-off run <release_signoff.rst>`_
+   * - ``pce_top``
      - 52acff2 from an empty build, 4a56458 from the ECO stage; again from an empty build at 4a56458, identical
      - routed, ECO (flavour swaps and one clock driver), GDS, views, whole sign-off run in ``make signoff``: PASS, own checks pass
      - +6.0
@@ -198,3 +220,7 @@ at SS and FF.
      - 3,934 to 4,348 synthesised (depth 8 to 12)
      - none
      - `Lane queue depth <queue_depth.rst>`_
+
+Analyses of a finished layout, with no run of the flow, are recorded apart:
+`Clock coupling and tap spread <clock_crosstalk.rst>`_ (the clean sign-off
+run's layout).

@@ -308,13 +308,25 @@ ps                             clock-to-output and up to 200 um of buffered
                                wire, about 300 ps at SS, so the spine gets
                                60% of the period and the lane the 347 ps
                                left after setup uncertainty
-result port budget, 700 / 213  an empty result FIFO at the spine passes the
-ps                             results straight into the prefix sum, which
-                               needs 700 ps of the period. The lane keeps
-                               the 213 ps left after setup uncertainty,
-                               which covers its edge register and output
-                               buffer (192 ps at SS in the first routed
-                               lane)
+result port budget, 740 / 173  an empty result FIFO at the spine passes the
+ps                             results straight into the prefix sum, and
+                               the FIFO entries' clock gates take their
+                               enables about 130 ps before the flops'
+                               clock. 700 ps left the spine 35.9 ps short
+                               and the lane 45.1 ps over at SS in the clean
+                               sign-off run. The lane's 173 ps covers its
+                               edge register and output buffer (168 ps at
+                               SS in that run)
+scan port budget, 600 / 313    the spine side of the lanes' scan ports
+ps (out), none (in)            holds the top port's own 377 ps as well.
+                               The setup of scan_in is not timed in the
+                               lane in func, since scan flops ignore SI
+                               while scan_en is low; in shift both take
+                               4,400 ps
+output hold 16 ps              the spine's clock gates and flops are
+                               clocked up to 13 ps after the lanes' mean,
+                               so every lane output holds 16 ps beyond the
+                               hold uncertainty
 static IR drop 0.5% / 2.5%     the 3% of each rail is split, because the
                                drops of the levels add. The lane is fed over
                                its whole area, and the top carries the
@@ -568,8 +580,16 @@ Release 1.0 is made with ``signoff run --release`` on both levels, from the
 routed databases of one ``make -j 2 signoff NUM_CORES=8`` run from a clean
 checkout. Nothing may be open. If a miss still stands after three
 different, well-founded attempts, the release is not signed off, and the
-README lists the miss with its best figure and cause. ``signoff run
---release`` passes on both levels on the databases of "Clean sign-off run",
-but release 1.0 has not been marked, because the spine's shares of the
-lane's result and scan-input budgets are overrun (see the integration
-notes, section "Port budgets of the lane").
+README lists the miss with its best figure and cause.
+
+Release 1.0 is marked at commit ab24067, whose flow built the
+release sign-off run (runs/release_signoff.rst), and it is not signed off.
+Signoff passes on both levels on that run's databases (the lane with the
+release bars), and flat timing meets every target, but two shares of the lane's port
+budgets are short: the lane's share of the results by 7.2 ps at SS in mode
+``func`` (the spine's share keeps 15.9 ps), and the spine's hold share of
+the index inputs by 0.3 ps at FF in mode ``shift`` (see the integration
+notes, section "Port budgets of the lane"). The budgets were judged in three
+runs: the third closure run (the results' spine side 5.0 ps over), the
+clean sign-off run (35.9 ps over on the results and 58.0 ps on the scan
+inputs), and the release sign-off run, after the new split.

@@ -88,6 +88,11 @@ Clock tree
 ----------
 
 The double spacing holds: the tap spread fell from 11.4 to 0.5 ps at SS.
+In the top's SPEF the east branch carries 19.6 fF, 7.9 fF of it coupling
+and at most 2.8 fF to one net, against 25.2, 16.0 and 13.3 fF in the clean
+sign-off run; the west branch carries 13.8 fF with 1.0 fF of coupling.
+signoff's routing check holds nets with a non-default rule to the LEF's
+spacing only, so these figures are the only reading of the rule.
 The spine's own tree came out worse than in the clean sign-off run. The
 tree builder's latest flop was 563.2 ps at SS before trimming (474.7 ps
 before), the trim step added 61 ``BUFx2`` (12 before), five of them in

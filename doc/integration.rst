@@ -11,8 +11,8 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-Both levels give SIGNOFF PASS on the layout of the release sign-off run,
-and flat timing across both levels meets every
+Both levels give SIGNOFF PASS with the release bars on the layout of the
+release sign-off run, and flat timing across both levels meets every
 target. Release 1.0 is not signed off, because two shares of the lane's
 port budgets are short by up to 7.2 ps; they and the other limits are
 listed under `Known limits`_.
@@ -343,8 +343,8 @@ match nine delay buffers on the H-tree.
 Known limits
 ------------
 
-- Release 1.0 is not signed off. Both levels give SIGNOFF PASS, and flat
-  timing across both levels meets every target, in
+- Release 1.0 is not signed off. Both levels give SIGNOFF PASS with the
+  release bars, and flat timing across both levels meets every target, in
   the release sign-off run, but the lane's share of the results is 7.2 ps
   short and the spine's hold share of the index inputs 0.3 ps short (see
   `Port budgets of the lane`_).

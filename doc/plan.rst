@@ -584,8 +584,8 @@ README lists the miss with its best figure and cause.
 
 Release 1.0 is marked at commit ab24067, whose flow built the
 release sign-off run (runs/release_signoff.rst), and it is not signed off.
-Signoff passes on both levels on that run's databases (the lane with the
-release bars), and flat timing meets every target, but two shares of the lane's port
+``signoff run --release`` passes on both levels on that run's databases,
+and flat timing meets every target, but two shares of the lane's port
 budgets are short: the lane's share of the results by 7.2 ps at SS in mode
 ``func`` (the spine's share keeps 15.9 ps), and the spine's hold share of
 the index inputs by 0.3 ps at FF in mode ``shift`` (see the integration

@@ -34,9 +34,8 @@ changed. The make's last line was an error::
 The lane's ``rebuilt`` and ``record`` checks compare the committed views
 and figures with the new lane, and ``levels`` at the top reads the lane's
 verdict. After the views and figures were committed, the lane's whole run
-gave SIGNOFF PASS with the release bars (30 checks, with ``lock``), and the
-top's recording run passed every check (see `Release bars`_). The two
-port-budget misses stand.
+gave SIGNOFF PASS with the release bars (30 checks, with ``lock``), and so
+did the top's (see `Release bars`_). The two port-budget misses stand.
 
 
 Results
@@ -118,9 +117,10 @@ the lane's views and figures were committed::
     signoff run signoff/pce_lane.toml --release     -> SIGNOFF PASS pce_lane: 30 passed
     signoff run signoff/pce_top.toml --record       -> SIGNOFF PASS pce_top: 29 passed (with lock)
 
-The top's figures were then committed (ab24067), and ``signoff run
-signoff/pce_top.toml --release`` was started on the same databases. Its
-verdict was not in at the time of writing.
+The top's figures were then committed (ab24067), and on the same
+databases::
+
+    signoff run signoff/pce_top.toml --release      -> SIGNOFF PASS pce_top: 30 passed
 
 
 Stage times

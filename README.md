@@ -14,8 +14,7 @@ Release 1.0 is marked at commit ab24067 and is **not signed off**.
 Its layout comes from the release sign-off run, one `make -j 2 signoff
 NUM_CORES=8` from a fresh clone with an empty `build/` (flow at 1bd93fb; see
 [runs/release_signoff.rst](runs/release_signoff.rst)). On its databases
-signoff gives SIGNOFF PASS at both levels (the lane with the release bars),
-and flat timing
+`signoff run --release` gives SIGNOFF PASS at both levels, and flat timing
 with extracted parasitics across both levels meets every target at both
 corners in both modes, which is the specification's completion condition.
 Two shares of the lane's port budgets are short, the lane's side of the
@@ -55,7 +54,7 @@ the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 | Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, release sign-off run, and in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | release sign-off run, and CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); release sign-off run |
-| Sign-off | SIGNOFF PASS at both levels | from the working copy on the run's databases: lane PASS with the release bars (30 checks); top PASS in its `--record` run (29 checks with `lock`, drc on 173 of 864 windows); the top's release-bar run had not finished at the time of writing | [release sign-off run](runs/release_signoff.rst) |
+| Sign-off | SIGNOFF PASS at both levels | with the release bars, from the working copy on the run's databases: lane PASS (30 checks); top PASS (30 checks, drc on 173 of 864 windows) | [release sign-off run](runs/release_signoff.rst) |
 
 ## Closed and open
 

@@ -105,8 +105,8 @@ First review
      - medium
      - Split 0.5% in the lane and 2.5% at the top. Bump pitch derived from the
        power estimate.
-     - The ir check of each level's sign-off run in "Clean sign-off run"
-       (52acff2 and 4a56458): lane 0.41% on VDD and 0.39% on VSS, top 1.22%
+     - The ir check of each level's release-bar run in "Release sign-off
+       run" (flow at 1bd93fb): lane 0.44% on VDD and 0.39% on VSS, top 1.22%
        on VDD and 1.10% on VSS, after the causes in the run record "Top IR
        drop" were fixed.
    * - R12

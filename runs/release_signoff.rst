@@ -23,7 +23,9 @@ three changes against the clean sign-off run (4a56458):
 The clone was at 31a4bc6 when the make started. It was moved to 6ba49ba
 during the top's tree stage, before its global route, and to 1bd93fb during
 its detailed route. No stage before those points reads the files that
-changed. The make's last line was an error::
+changed, and at cb304c9 ``make DESIGN=pce_lane final views`` and ``make
+DESIGN=pce_top final views`` (``NUM_CORES=8``) in that build found every
+stage's input hash unchanged and redid nothing. The make's last line was an error::
 
     SIGNOFF FAIL pce_lane (not signed off): 27 passed; failed: rebuilt, record; ...
     SIGNOFF FAIL pce_top (not signed off): 28 passed; failed: levels; ...

@@ -62,37 +62,53 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 # passes them straight to the prefix sum's selection and compaction, which
 # the latency of 17 cycles needs, and the FIFO entries' clock gates take
 # their enables about 130 ps before the flops' clock. The top therefore
-# takes 740 ps on res_valid, res_token, res_keep, res_untested and
-# res_index, and the lane 173 ps, which covers its edge register's
-# clock-to-output and the output buffer (168 ps at SS, flat, in the clean
-# sign-off run). With 700 ps the spine side overran its share by 35.9 ps
-# in that run while the lane side kept 45.1 ps.
+# takes 729 ps on res_valid, res_token, res_keep, res_untested and
+# res_index, and the lane 184 ps. Flat, the lane side needed 180 ps at SS
+# (clock-to-output, inverter, output buffer and the clock spread below)
+# and the spine side 724 ps.
 #
 # The scan ports' spine side holds the top scan port's own 40% of the
 # period as well as the spine's wire to the lane. scan_out takes 600 ps in
 # func (the lane 313 ps); in shift both scan_in and scan_out take 4,400 ps
 # and the lane 5,570 ps. Every other port takes 40% of the period in shift.
 #
-# Hold: inputs may change at the mean clock arrival (-min 0). Every output
-# holds its value at least 16 ps beyond the hold uncertainty after it, which
-# the edge register's clock-to-output gives; the spine's clock gates and
-# flops are clocked up to about 13 ps after the lanes' mean.
+# Hold: inputs may change at the mean clock arrival. Every output holds its
+# value at least 16 ps beyond the hold uncertainty after it, which the edge
+# register's clock-to-output gives; the spine's clock gates and flops are
+# clocked up to about 13 ps after the lanes' mean.
+#
+# clock spread
+# The budgets count from the mean clock arrival, midway between early and
+# late. The lane times an output against a reference pin read on the same
+# side as the launch, so it sees none of the spread of the clock ahead of
+# its flops, while the top's clock reaches them that much late or early.
+# Outputs therefore take the spread on top of the spine's share, and
+# inputs' hold takes it for the spine's registers: 35 ps at SS and 21 ps at
+# FF, half the early-to-late range at the lanes' flops in flat timing of
+# the release 1.0 sign-off run. The flow's sessions, which hold both
+# corners, take the slow figure for setup and the fast one for hold.
 set budget [dict get {func 566 shift 4000} $mode]
-set result_budget [dict get {func 740 shift 4000} $mode]
+set result_budget [dict get {func 729 shift 4000} $mode]
 set scan_budget [dict get {func 600 shift 4400} $mode]
 set scan_in_budget [dict get {func 566 shift 4400} $mode]
 set output_hold 16
+set spread [dict create slow {35 35} typical {35 21} fast {21 21}]
+if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $spread $::env(SIGNOFF_ROLE)]} {
+    lassign [dict get $spread $::env(SIGNOFF_ROLE)] setup_spread hold_spread
+} else {
+    lassign {35 21} setup_spread hold_spread
+}
 set results [matching ports {res_valid res_token res_keep res_untested res_index*}]
 set scan_inputs [matching ports scan_in*]
 set scan_outputs [matching ports scan_out*]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $scan_in_budget $scan_inputs
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -max $result_budget $results
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min -$output_hold [all_outputs]
+set_input_delay {*}$outside -min -$hold_spread [all_inputs -no_clocks]
+set_output_delay {*}$outside -max [expr {$budget + $setup_spread}] [all_outputs]
+set_output_delay {*}$outside -max [expr {$result_budget + $setup_spread}] $results
+set_output_delay {*}$outside -max [expr {$scan_budget + $setup_spread}] $scan_outputs
+set_output_delay {*}$outside -min [expr {-$output_hold - $hold_spread}] [all_outputs]
 
 # scan inputs in func
 # scan_in reaches only the SI pins of scan flops, and a scan flop captures

@@ -221,8 +221,9 @@ setup uncertainty. Three groups differ:
 
 - The results pass an empty result FIFO at the spine straight into the
   prefix sum, and the FIFO entries' clock gates take their enables about
-  130 ps before the flops' clock. The spine takes 740 ps of them and the
-  lane 173 ps, which covers its edge register and output buffer.
+  130 ps before the flops' clock. The spine takes 729 ps of them and the
+  lane 184 ps, which covers its edge register, output buffer and clock
+  spread.
 - The lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through
   wire and buffers alone, so their spine side also holds the top port's own
   budget (377 ps in ``func``, 4,000 ps in ``shift``). ``scan_out`` takes
@@ -234,10 +235,19 @@ setup uncertainty. Three groups differ:
   and the top times its setup flat.
 
 In mode ``shift`` the spine takes 40% of the period on every other port.
-Inputs may change at the lanes' mean clock arrival (minimum input delay 0),
-and every output holds its value 16 ps beyond the hold uncertainty after
-it (minimum output delay -16 ps), since the spine's clock gates and flops
-are clocked up to about 13 ps after the lanes' mean.
+Every output holds its value 16 ps beyond the hold uncertainty after the
+mean clock arrival, since the spine's clock gates and flops are clocked up
+to about 13 ps after the lanes' mean.
+
+Budgets count from the mean clock arrival at the lane's flops, midway
+between early and late. In flat timing the derates put a lane's flops
+35 ps (SS) or 21 ps (FF) late or early of that mean, and the spine's
+registers likewise. The lane alone reads an output's reference pin on the
+same side as the launch, so it would see none of that spread, and the
+lane's SDC adds it to the output delays and to the inputs' hold, which may
+change that much before the mean. With these terms the lane's own
+sign-off and the flat split below read the same side of a path within a
+few ps.
 
 =================================================  =====  ======  ======  ======  ======
 Group                                              Dir    Spine   Lane    Spine   Lane
@@ -245,7 +255,7 @@ Group                                              Dir    Spine   Lane    Spine 
 =================================================  =====  ======  ======  ======  ======
 index to lane (``tri_*`` except ``tri_credit``)    in     566     347     4,000   5,970
 vertex write broadcast (``vw_*``)                  in     566     347     4,000   5,970
-results (``res_*``)                                out    740     173     4,000   5,970
+results (``res_*``)                                out    729     184     4,000   5,970
 queue credits (``tri_credit``)                     out    566     347     4,000   5,970
 result credits (``res_credit``)                    in     566     347     4,000   5,970
 scan enable (``scan_en``)                          in     566     347     4,000   5,970
@@ -262,7 +272,9 @@ endpoint through the group's pins and splits it at the lane's port buffer.
 The spine's share of an input runs from the lane's mean clock arrival to the
 data at that buffer, and so does the lane's share of an output. The other
 side keeps the rest of the flat slack, and the lane's side carries the clock
-uncertainty and, for outputs, the 16 ps of hold. The table gives the worst
+uncertainty and, for outputs, the 16 ps of hold. An input's hold share of
+the spine counts from the spread before the mean at which the lane lets it
+change. The table gives the worst
 share of each side, which may come from different paths, and ``false``
 where the lane does not time the group's setup. ``make port_budgets``
 writes it and fails where a share is negative.

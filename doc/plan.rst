@@ -308,15 +308,27 @@ ps                             clock-to-output and up to 200 um of buffered
                                wire, about 300 ps at SS, so the spine gets
                                60% of the period and the lane the 347 ps
                                left after setup uncertainty
-result port budget, 740 / 173  an empty result FIFO at the spine passes the
+result port budget, 729 / 184  an empty result FIFO at the spine passes the
 ps                             results straight into the prefix sum, and
                                the FIFO entries' clock gates take their
                                enables about 130 ps before the flops'
-                               clock. 700 ps left the spine 35.9 ps short
-                               and the lane 45.1 ps over at SS in the clean
-                               sign-off run. The lane's 173 ps covers its
-                               edge register and output buffer (168 ps at
-                               SS in that run)
+                               clock. In flat timing of the release 1.0
+                               sign-off run the lane side needed 180 ps at
+                               SS, 142 ps of it for the edge register,
+                               inverter and output buffer and 35 ps for
+                               its clock's spread, and the spine side
+                               724 ps, 48 ps of it for the clock gate's
+                               setup. The 9 ps left of 913 are split
+                               about evenly
+clock spread, 35 ps at SS and  the budgets count from the mean clock
+21 ps at FF                    arrival, midway between early and late,
+                               and the derates put a lane's flops that
+                               much late or early (half their range in
+                               flat timing, about 7% of the insertion).
+                               The lane reads an output's reference pin on
+                               the launch's side, so its SDC adds the
+                               spread to every output, and to every
+                               input's hold for the spine's registers
 scan port budget, 600 / 313    the spine side of the lanes' scan ports
 ps (out), none (in)            holds the top port's own 377 ps as well.
                                The setup of scan_in is not timed in the

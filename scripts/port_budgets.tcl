@@ -25,9 +25,12 @@ set setup_uncertainty 30.0
 set hold_uncertainty 8.0
 # every output holds its value this long beyond the hold uncertainty
 set output_hold 16.0
+# the lane's constraints let an input change this much before the mean
+# arrival, the spread of the spine registers' clock at this corner
+set hold_spread [dict get {slow 35.0 fast 21.0} $corner]
 proc spine_budget {group direction mode} {
     switch -- "$group,$direction,$mode" {
-        "results,out,func" { return 740.0 }
+        "results,out,func" { return 729.0 }
         "scan,out,func" { return 600.0 }
         "scan,in,func" { return "" }
         "scan,out,shift" - "scan,in,shift" { return 4400.0 }
@@ -103,7 +106,8 @@ proc split_slack {direction check slack offset} {
         return [list [expr {$slack - $lane}] $lane]
     }
     if {$direction eq "in"} {
-        return [list $offset [expr {$slack - $offset}]]
+        set spine [expr {$offset + $::hold_spread}]
+        return [list $spine [expr {$slack - $spine}]]
     }
     set lane [expr {$offset - $hold_uncertainty - $::output_hold}]
     return [list [expr {$slack - $lane}] $lane]

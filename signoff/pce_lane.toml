@@ -25,7 +25,8 @@ sdc = ["constraints/pce_lane.sdc"]
 
 # per-partition port budgets, derived in constraints/pce_lane.sdc from the
 # top's paths across the channel. Every output holds 16 ps beyond the hold
-# uncertainty after the mean clock arrival.
+# uncertainty after the mean clock arrival. The SDC adds the spread of the
+# top's clock to outputs and to inputs' hold, which these bounds allow.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -39,7 +40,7 @@ load_ff = 10
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.016, 0.740]
+output_ns = [-0.016, 0.729]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

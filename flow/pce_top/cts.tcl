@@ -209,8 +209,15 @@ estimate_parasitics -placement
 # the builder leaves some branch nets over the SDC's 60 ps at SS, and the
 # routed wires add about a fifth. Drivers of tree pins over 45 ps on the
 # placement estimate are upsized. A BUFx16f that still misses drives a net
-# too long for any size, so its loads are split in two halves, each with
-# a buffer of its own at the half's centre.
+# too long for any size, so its loads are split in two halves, each with a
+# buffer of its own.
+# A gated branch whose flops sit in two groups far apart had its last
+# buffers left between the groups, 96 um from their loads. Buffers at the
+# halves' centres then left that wire on the driver's net, and each pass
+# split the same driver again, five BUFx8 in series ahead of its flops. So
+# a new buffer goes on the line from the driver to its half, where the
+# wire on either side of it is equal, and a driver is split once, as is
+# no buffer that a split added. What is still over after that is reported.
 set slew_target 45.0
 set larger [dict create]
 foreach {small big} {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5} {
@@ -235,6 +242,7 @@ proc tree_sinks {} {
 
 set split_master [$db findMaster BUFx8_ASAP7_75t_$primary]
 set split_count 0
+set split_drivers {}
 proc split_loads {inst} {
     global block split_master split_count
     set net [[$inst findITerm Y] getNet]
@@ -245,14 +253,27 @@ proc split_loads {inst} {
             lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    lassign [$inst getLocation] driver_x driver_y
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
     set half [expr {[llength $loads] / 2}]
     foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+        # reach of the half around its centre, and the driver's distance
+        set reach 0.0
+        foreach load $group {
+            set reach [expr {max($reach, abs([lindex $load 1] - $centre_x) + abs([lindex $load 2] - $centre_y))}]
+        }
+        set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        set along [expr {$distance > $reach ? ($distance + $reach) / (2.0 * $distance) : 1.0}]
+        set x [expr {round($driver_x + $along * ($centre_x - $driver_x))}]
+        set y [expr {round($driver_y + $along * ($centre_y - $driver_y))}]
         set name clkbuf_split_$split_count
         incr split_count
         set buffer [odb::dbInst_create $block $split_master $name]
@@ -267,8 +288,10 @@ proc split_loads {inst} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch
     }
+    return 1
 }
 
+set left_over {}
 for {set pass 0} {$pass < 6} {incr pass} {
     set drivers {}
     set driver_insts {}
@@ -288,13 +311,17 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     set resized 0
     set split 0
+    set left_over {}
     dict for {cell master} $drivers {
         if {[dict exists $larger $master]} {
             replace_cell $cell [dict get $larger $master]
             incr resized
-        } elseif {[string match BUF* $master]} {
-            split_loads [dict get $driver_insts $cell]
+        } elseif {[string match BUF* $master] && $cell ni $split_drivers && ![string match clkbuf_split_* $cell] \
+            && [split_loads [dict get $driver_insts $cell]]} {
+            lappend split_drivers $cell
             incr split
+        } else {
+            lappend left_over $cell
         }
     }
     utl::report "cts: slew pass $pass, [dict size $drivers] drivers over $slew_target ps, $resized upsized, $split split"
@@ -303,6 +330,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     estimate_parasitics -placement
 }
+foreach cell $left_over {
+    utl::warn CTS 900 "cts: $cell drives tree pins over $slew_target ps after the slew passes"
+}
+utl::report "cts: $split_count split buffers on [llength $split_drivers] drivers"
 
 # spine skew
 # gated and free branches end at different depths. The early ones are held
@@ -413,9 +444,15 @@ for {set pass 0} {$pass < 6} {incr pass} {
     dict for {clock pins} [::clock_arrival::latencies $skipped] {
         dict for {pin corners} $pins {
             set time [expr {[dict get $corners slow] * 1e12}]
-            set latest [expr {max($latest, $time)}]
+            if {$time > $latest} {
+                set latest $time
+                set latest_pin [get_full_name $pin]
+            }
             dict set flop_times [sta::sta_to_db_pin $pin] $time
         }
+    }
+    if {$pass == 0} {
+        utl::report [format "cts: latest flop %s at %.1f ps at SS" $latest_pin $latest]
     }
     set held {}
     foreach iterm [$spine_net getITerms] {

@@ -183,10 +183,7 @@ $(BUILD)/10_cts.odb: $(STAMPS)/10_cts.hash
 	$(call run,$(OPENROAD) $(call script,cts))
 
 # 11 global route and repair
-ifeq ($(DESIGN),pce_top)
-$(STAMPS)/11_groute.hash: flow/clock_layers.tcl flow/tree_guides.tcl
-endif
-$(STAMPS)/11_groute.hash: $(BUILD)/10_cts.odb $(call script,global_route) flow/stage_report.tcl $(COMMON) FORCE
+$(STAMPS)/11_groute.hash: $(BUILD)/10_cts.odb $(call script,global_route) flow/clock_layers.tcl flow/tree_guides.tcl flow/stage_report.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/11_groute.odb: $(STAMPS)/11_groute.hash
 	$(call run,$(OPENROAD) $(call script,global_route))

@@ -40,7 +40,8 @@ capacitance in a copy of the SPEF, the project's clock check read a spread
 of 2.9 ps at SS and 2.0 ps at FF.
 
 The top's global route now gives the 13 trunk and H-tree nets double spacing
-on M6 and M7 (``flow/pce_top/global_route.tcl``). On the clean run's tree
+on M6 and M7 (``flow/global_route.tcl``, for the held nets of the top's
+settings). On the clean run's tree
 database it routed with no overflow (M6 4.15%, M7 3.83% used). The release
 run is the first routed layout with the rule.
 

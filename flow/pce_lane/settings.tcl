@@ -56,6 +56,12 @@ set place_density 0.72
 set max_utilization 0.75
 set repair_tns 100
 
+# repair after global routing
+# slew is repaired to 80% of the limit, since routed wires carried about a
+# quarter more capacitance than the global routes.
+set groute_setup_margin 0
+set groute_slew_margin 20
+
 # hold repair margin, ps
 # register-file inputs ended 2.4 ps above hold at FF after routing with
 # 10 ps, and flat timing reads hold inside a block a few ps worse.

@@ -46,8 +46,17 @@ set place_density 0.55
 # scan_en free.
 set repair_tns 100
 
-# setup margin of the repair after global routing (ps)
+# repair after global routing
+# setup is repaired to a margin of 20 ps. A repair to 0 ps (+24 ps at its
+# end) read -7.8 ps after legalisation and the incremental route, and
+# -12.5 ps routed.
 set groute_setup_margin 20
+
+# slew is repaired to 65% of the limit. At 80%, six placement buffers' nets
+# still came out of detailed routing at 0.346 to 0.350 ns against 0.32,
+# because routed wires carry up to a third more capacitance than the global
+# routes.
+set groute_slew_margin 35
 
 # hold repair margin, ps
 # 10 ps left the input vtx_data[114] 0.9 ps short of hold in the flat

@@ -11,11 +11,10 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-Both levels give SIGNOFF PASS with the release bars on the layout of the
-release sign-off run, and flat timing across both levels meets every
-target. Release 1.0 is not signed off, because two shares of the lane's
-port budgets are short by up to 7.2 ps; they and the other limits are
-listed under `Known limits`_.
+These notes describe the layout of the release 1.1 sign-off run. Its lane
+gives SIGNOFF PASS with the release bars, and its top fails signoff's slew
+check on one net. Neither release 1.0 nor that run is signed off; the misses
+and the other limits are listed under `Known limits`_.
 
 
 Placement
@@ -205,7 +204,7 @@ Chains              Flops each  Where
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of the release sign-off run, read by
+The lengths are those of the routed layout of the release 1.1 sign-off run, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -279,19 +278,18 @@ share of each side, which may come from different paths, and ``false``
 where the lane does not time the group's setup. ``make port_budgets``
 writes it and fails where a share is negative.
 
-The worst shares in the release sign-off run, in ps, negative where a
+The worst shares in the release 1.1 sign-off run, in ps, negative where a
 side overruns its budget:
 
 .. include:: tables/port_budgets.rst
 
-Every flat slack through the lane pins is positive, and every share but
-two. The lane side of the results is 7.2 ps short at SS in mode ``func``
-(lane 2), while the spine side keeps 15.9 ps, so a split of about 730 and
-183 ps would hold both. The lane's own sign-off reads the same outputs at
-+20.2 ps against 740 ps, and the difference between the two readings has
-not been traced. The spine's hold share of the index inputs is -0.3 ps at
-FF in mode ``shift``. These two shares keep release 1.0 from being signed
-off.
+The lane's side of every group is positive. The spine's share of the
+results is 19.6 ps short at SS in mode ``func`` (lane 2), where the flat
+slack is +17.9 ps and the lane's share +28.9 ps. The split of 729 and
+184 ps was derived from the release 1.0 layout, and the spine tree of this
+run holds back fewer of the result FIFOs' clock gates, whose enables lost
+that time. The spine's hold share of the index inputs, short by 0.3 ps in
+release 1.0, is +26.4 ps at FF in mode ``shift``.
 
 
 Clock tree of the top
@@ -313,8 +311,10 @@ root        midway between the lowest and highest lane ``clk`` pins, on
 spine       a root buffer feeding the tree builder's tree of the spine's
             flops (``BUFx4``, ``BUFx8``, ``BUFx12``, one every 30 um,
             clusters of at most 12 sinks in 30 um), drivers over 45 ps
-            upsized or split, and a ``BUFx2`` in front of the highest
-            tree cell whose whole subtree is early
+            upsized, or split once into two halves whose buffers stand
+            where the driver's wire equals their own reach, and a
+            ``BUFx2`` in front of the highest tree cell whose whole
+            subtree is early
 H-tree      a root buffer feeding a bar east and west to a branch buffer
             at each pair's pin edge, and a tap buffer beside each lane's
             ``clk`` pin, outside the lane's halo
@@ -329,10 +329,10 @@ trunk and branch buffers stand clear of the M7 supply straps, and in global
 routing only the trunk and H-tree nets are held to M6 and M7. After the
 repairs' incremental routes, a held net whose guides leave M6 and M7 away
 from its pins, or that changes M7 columns between its pins' rows, is given
-a pin stack, an M6 hop and one M7 column. In the release sign-off run this
-rebuilt the guides of the east branch and two root delay nets, and every
-shape of the 18 tree nets lies on M6 or M7 except the via stacks at their
-pins (``scripts/htree_layers.tcl``, 291 shapes). From global routing on,
+a pin stack, an M6 hop and one M7 column. In the release 1.1 sign-off run
+this rebuilt the guides of the east branch, and every shape of the 13
+tree nets lies on M6 or M7 except the via stacks at their pins
+(``scripts/htree_layers.tcl``, 254 shapes). From global routing on,
 the held nets keep double spacing on M6 and M7, since a result net on the
 next M7 track of one branch clocked two lanes 11 ps late in the clean
 sign-off run (see the run record "Clock coupling and tap spread"). The tap
@@ -344,27 +344,29 @@ clock_check clock_table`` on the final layout, are:
 
 .. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 0.5 and 2.4 ps (limit 15). Flop skew across both
-levels: 72.0 and 45.9 ps (limit 100). Largest insertion: 538.8 ps at SS
-(limit 600). The figures are from the release sign-off run. The spine's own
-tree sets the skew and the insertion. In that run its trim step added 61
-``BUFx2``, five in series ahead of one second-level buffer, and the latency
-match nine delay buffers on the H-tree.
+Tap spread at SS and FF: 2.7 and 1.8 ps (limit 15). Flop skew across both
+levels: 55.3 and 37.0 ps (limit 100). Largest insertion: 439.6 ps at SS
+(limit 600). The figures are from the release 1.1 sign-off run. The spine's
+own tree sets the skew and the insertion. In that run its trim step added
+13 ``BUFx2``, at most two in series, and the latency match three delay
+buffers on the H-tree.
 
 
 Known limits
 ------------
 
 - Release 1.0 is not signed off. Both levels give SIGNOFF PASS with the
-  release bars, and flat timing across both levels meets every target, in
-  the release sign-off run, but the lane's share of the results is 7.2 ps
-  short and the spine's hold share of the index inputs 0.3 ps short (see
-  `Port budgets of the lane`_).
-- The trunk and H-tree have double spacing on M6 and M7 but no shield.
-  Crosstalk was bounded on the clean sign-off run's layout only, by scaling
-  coupling capacitance (run record "Clock coupling and tap spread"): the
-  scripted tree was safe for delay, and the spine's own tree could take the
-  worst setup path to -12.1 ps at SS.
+  release bars on its layout, but the lane's share of the results is 7.2 ps
+  short and the spine's hold share of the index inputs 0.3 ps short. The
+  release 1.1 sign-off run, whose layout these notes describe, did not sign
+  off either: one spine net of the top exceeds the slew limit (413 ps at
+  FF against 320 ps), the spine's share of the results is 19.6 ps short
+  (see `Port budgets of the lane`_), and flat timing reads a scan input's
+  path into a lane, which is false in mode ``func``, at -4.3 ps.
+- The trunk and H-tree have double spacing on M6 and M7 but no shield. A
+  bound from scaled coupling capacitance (``make clock_crosstalk``) gives
+  the worst setup path -6.9 ps at SS and the worst hold path +0.0 ps at FF
+  on the release 1.1 layout.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
@@ -373,6 +375,6 @@ Known limits
   twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
-- In the top's sign-off run of the release sign-off run the drc deck ran on
+- In the top's sign-off run of the release 1.1 sign-off run the drc deck ran on
   173 of the die's 864 windows. The antenna check is not applicable at the
   top.

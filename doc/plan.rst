@@ -605,3 +605,13 @@ notes, section "Port budgets of the lane"). The budgets were judged in three
 runs: the third closure run (the results' spine side 5.0 ps over), the
 clean sign-off run (35.9 ps over on the results and 58.0 ps on the scan
 inputs), and the release sign-off run, after the new split.
+
+Release 1.1 was to take in the lane's port budgets with the top clock's
+spread, a spine tree without chains of balancing buffers, one global-route
+script for both levels, and the crosstalk bound as a make target. Its
+sign-off run (runs/release_1_1_signoff.rst), one ``make -j 2 signoff
+NUM_CORES=8`` from a fresh clone of 74ecab3, did not sign off, so release
+1.1 is not marked. The lane gives SIGNOFF PASS with the release bars. At the
+top one 84-load net exceeds the slew limit, the spine's share of the results
+is 19.6 ps short, and flat timing reads a scan input's path into a lane,
+false in mode ``func``, at -4.3 ps.

@@ -23,6 +23,39 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - 74ecab3 from an empty build
+     - routed, ECO (flavour swaps, then repair and the whole layout routed again), GDS, views, whole sign-off run: FAIL on slew (one net, 43 pins over 320 ps at FF); flat setup -4.3 ps on a scan input and the spine's results share -19.6 ps (own checks)
+     - +4.6
+     - 0
+     - +20.2 / +5.2
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,594 (cells after routing)
+     - 233.23 x 356.13
+     - `Release 1.1 sign-off run <release_1_1_signoff.rst>`_
+   * - ``pce_lane``
+     - 74ecab3 from an empty build
+     - routed, GDS, views, whole sign-off run: PASS with the release bars
+     - +17.6
+     - 0
+     - +31.7 / +10.0
+     - 0
+     - 0
+     - 3,679 (cells after routing)
+     - 76.95 x 114.84
+     - `Release 1.1 sign-off run <release_1_1_signoff.rst>`_
+   * - ``pce_top``
+     - 4b24ae7 flow, on a copy of the release 1.0 routed database with the hold uncertainty raised to 23 ps
+     - ECO repair and reroute branch only, stopped at 100 minutes in the third detailed-route iteration
+     - +1.8 (after setup repair, unrouted)
+     - 
+     - -2.4 at FF (after hold repair, unrouted)
+     - 
+     - not reached
+     - 
+     - 233.23 x 356.13
+     - `Top ECO repair and reroute with forced hold misses <top_eco_reroute.rst>`_
+   * - ``pce_top``
      - 31a4bc6 from an empty build, 6ba49ba from global routing
      - routed, ECO (52 flavour swaps), GDS, views, whole sign-off run: PASS with the release bars; two port-budget shares short (own check)
      - +4.3

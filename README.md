@@ -10,61 +10,66 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-Release 1.0 is marked at commit ab24067 and is **not signed off**.
-Its layout comes from the release sign-off run, one `make -j 2 signoff
-NUM_CORES=8` from a fresh clone with an empty `build/` (flow at 1bd93fb; see
-[runs/release_signoff.rst](runs/release_signoff.rst)). On its databases
-`signoff run --release` gives SIGNOFF PASS at both levels, and flat timing
-with extracted parasitics across both levels meets every target at both
-corners in both modes, which is the specification's completion condition.
-Two shares of the lane's port budgets are short, the lane's side of the
-results by 7.2 ps and the spine's hold share of the index inputs in
-`shift` by 0.3 ps, and they keep the release from being signed off (see
-Open items). The RTL is frozen (see the implementation plan, section "RTL
-freeze"), with three changes for timing since, each named in its run
+Release 1.0, marked at commit ab24067, is still the current release, and it
+is **not signed off** (see [runs/release_signoff.rst](runs/release_signoff.rst)):
+signoff passes at both levels on its layout, but two shares of the lane's
+port budgets are short. The release 1.1 sign-off run, one `make -j 2 signoff
+NUM_CORES=8` from a fresh clone of 74ecab3 with an empty `build/`, took in
+the lane's port budgets with the top clock's spread, a spine tree without
+chains of balancing buffers and one global-route script for both levels
+(see [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst)). It did
+not sign off, so release 1.1 is not marked. The lane gives SIGNOFF PASS with
+the release bars. The top fails signoff's electrical check, because one
+84-load net of the spine was routed as a chain and reaches 413 ps of slew
+at FF against 320 ps. The spine's share of the results' budget is 19.6 ps short,
+and flat timing reads one functionally false scan input path at -4.3 ps
+(see Open items). The RTL is frozen (see the implementation plan, section
+"RTL freeze"), with three changes for timing since, each named in its run
 record.
 
 ## Targets
 
-Measured figures come from the release sign-off run (flow at 1bd93fb).
+Measured figures come from the release 1.1 sign-off run (flow at 74ecab3).
 Routed figures are signoff's, on extracted parasitics, unless the row names
 the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +20.2 ps; top +4.3 ps | [release sign-off run](runs/release_signoff.rst) |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +32.0 / +10.0 ps (SS / FF); top +27.4 / +8.7 ps | as above |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +17.6 ps; top +4.6 ps | [release 1.1 sign-off run](runs/release_1_1_signoff.rst) |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +31.7 / +10.0 ps (SS / FF); top +20.2 / +5.2 ps | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, release sign-off run, and in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,011 placed | release sign-off run |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,556 cells after routing | release sign-off run, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | release sign-off run |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | release sign-off run |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 466.7 to 538.8 / 278.5 to 324.4 ps (SS / FF), skew 72.0 / 45.9 ps, tap spread 0.5 / 2.4 ps | release sign-off run, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 50.3 ps at TT (signoff), worst tree pin 55.0 ps at SS (own) | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 0 of 291 shapes off M6 and M7 away from a pin; double spacing on both | `scripts/htree_layers.tcl`, release sign-off run, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.00%; top 5.42% | `scripts/cell_shares.tcl`, release sign-off run |
-| Hold buffers | under 10% of cell area | lane 3.34%; top 4.90% | `scripts/cell_shares.tcl`, release sign-off run |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.444% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | release sign-off run |
-| Flat timing | setup and hold met across both levels | `func` setup +6.5 / +188.7 ps, hold +24.5 / +8.7 ps (SS / FF); `shift` hold +25.2 / +12.3 ps | `scripts/flat_timing.tcl`, release sign-off run |
-| Lane port budgets | spine 566 ps, results 740 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps (the lane's SDC) | flat slack through every group positive; every share positive but two: the lane's share of the results -7.2 ps at SS in `func`, the spine's hold share of the index inputs -0.3 ps at FF in `shift`: **open** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, release sign-off run |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.5 mW, at TT on the workload (estimates) | release sign-off run |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, release sign-off run |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, release sign-off run, and in CI |
-| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, release sign-off run, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | release sign-off run, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); release sign-off run |
-| Sign-off | SIGNOFF PASS at both levels | with the release bars, from the working copy on the run's databases: lane PASS (30 checks); top PASS (30 checks, drc on 173 of 864 windows) | [release sign-off run](runs/release_signoff.rst) |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, release 1.1 sign-off run, and in CI |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,108 placed | release 1.1 sign-off run |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,234 cells after routing | release 1.1 sign-off run, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | release 1.1 sign-off run |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | release 1.1 sign-off run |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 384.2 to 439.6 / 233.7 to 270.7 ps (SS / FF), skew 55.3 / 37.0 ps, tap spread 2.7 / 1.8 ps | release 1.1 sign-off run, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 42.8 ps at TT (signoff), worst tree pin 52.5 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 0 of 254 shapes off M6 and M7 away from a pin; double spacing on both | `scripts/htree_layers.tcl`, release 1.1 sign-off run, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.00%; top 5.54% | `scripts/cell_shares.tcl`, release 1.1 sign-off run |
+| Hold buffers | under 10% of cell area | lane 3.68%; top 4.64% | `scripts/cell_shares.tcl`, release 1.1 sign-off run |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.429% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.65 / 1.49% | release 1.1 sign-off run |
+| Flat timing | setup and hold met across both levels | `func` setup -4.3 / +215.6 ps, hold +20.7 / +5.5 ps (SS / FF); `shift` hold +31.9 / +9.3 ps; the -4.3 ps is `scan_in[17]` to a lane's SI pin, false in `func` in the lane's SDC but not the top's: **open** | `scripts/flat_timing.tcl`, release 1.1 sign-off run |
+| Lane port budgets | spine 566 ps, results 729 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 35 / 21 ps (the lane's SDC) | every share positive but one: the spine's share of the results -19.6 ps at SS in `func` (lane's share +28.9, flat +17.9): **open** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, release 1.1 sign-off run |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | release 1.1 sign-off run |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, release 1.1 sign-off run |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, release 1.1 sign-off run, and in CI |
+| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, release 1.1 sign-off run, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | release 1.1 sign-off run, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); release 1.1 sign-off run |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS with the release bars (30 checks, from the working copy on the run's databases); top FAIL on one check, slew on one net (43 pins over 320 ps at FF, 412.6 ps worst), 28 checks passed, drc on 173 of 864 windows: **open** | [release 1.1 sign-off run](runs/release_1_1_signoff.rst) |
 
 ## Closed and open
 
-Closed: the whole sign-off run of each level with the release bars (SIGNOFF
-PASS) on the release sign-off run's databases, the function checks at both levels (design, bench, coverage,
-mutants), throughput, latency, reset, the outlines and sizes, cell shares,
-the clock tree across both levels (insertion, skew, tap spread, slew at
-every tree pin), the H-tree's layers, scan shift, the floorplan, the
-abstract placed twice, and flat timing in both modes at both corners. Open:
-the lane's port budget shares and the other items below.
+Closed: the lane's whole sign-off run with the release bars (SIGNOFF PASS)
+on the release 1.1 sign-off run's databases, the function checks at both
+levels (design, bench, coverage, mutants), throughput, latency, reset, the
+outlines and sizes, cell shares, the clock tree across both levels
+(insertion, skew, tap spread, slew at every tree pin), the H-tree's layers,
+scan shift, the floorplan, the abstract placed twice, flat hold in both
+modes and flat setup in `shift`. Open: the top's slew on one net, the
+spine's share of the results, one flat setup path in `func` and the other
+items below.
 
 ## Estimates
 
@@ -89,7 +94,7 @@ levels' netlists and parasitics, but still the macros' typical views.
 | `model/` | reference model (Python) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage; `flow/pce_top/cts.tcl` builds the top's trunk and H-tree |
-| `scripts/` | the project's own checks: floorplan, cell shares, flat timing, port budgets, clock tree; the top's bump points |
+| `scripts/` | the project's own checks: floorplan, cell shares, flat timing, port budgets, clock tree, clock crosstalk bound; the top's bump points |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending items, the top's bumps (generated) |
 | `views/pce_lane/` | the lane's LEF and Liberty views, generated by `make lane_views` from its routed build |
 | `doc/` | interface specification, implementation plan, integration notes, design review |
@@ -108,6 +113,7 @@ KLayout, Python 3 and GNU make, with OpenROAD-flow-scripts' asap7 platform in
     make DESIGN=pce_top final views    # top on the lane's views, to GDS
     make own_checks                    # floorplan, cell shares, flat timing, clock tree, H-tree, scan, reset, latency
     make port_budgets port_budget_table  # the lane's port budgets against flat timing, and their table
+    make clock_crosstalk               # bound of clock-net coupling on taps, setup and hold (not in own_checks)
     make lane_views                    # refresh the committed views of the lane
     make -j 2 signoff NUM_CORES=8      # both levels to GDS, signoff on each, own checks
 
@@ -130,7 +136,9 @@ succeeds only on SIGNOFF PASS at both levels and clean own checks. With
 top's flow, and the own checks beside the top's sign-off; the verdicts are
 in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`.
 From an empty `build/` it took 3 hours at 8 threads in the clean sign-off
-run, and 4.5 hours in the release sign-off run, with other runs beside it.
+run, 4.5 hours in the release 1.0 sign-off run with other runs beside it,
+and about 5.2 hours in the release 1.1 sign-off run, whose ECO stage
+routed the whole top again (70 minutes).
 Give `make` the same `NUM_CORES` as the build it continues: the stage
 stamps hold the thread count, so another count rebuilds from synthesis.
 
@@ -147,36 +155,47 @@ with the floorplan check, and `signoff run --early` on the lane's globally
 placed database and on the top's synthesised netlist. The top's early check
 reads the lane's committed views (`-D lane_views=views/pce_lane`), so CI
 routes nothing. Each step's time is written to `build/ci/steps.txt`. On a
-clean clone with an empty HOME, `.ci/run` took 13.9 minutes with 8 cores at
-commit f888b32, beside the top's record run (13.8 minutes at 1f88b27). The mutant draws and their survivors
+clean clone with an empty HOME, `.ci/run` took 13.3 minutes with 8 cores at
+commit 74ecab3, beside the release 1.1 sign-off run. The mutant draws and their survivors
 are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- Two shares of the lane's port budgets are short in the release sign-off
-  run. The lane's share of the results is -7.2 ps at SS in `func` (lane
-  2), while the spine's keeps +15.9 ps and the flat slack is +31.5 ps, so
-  a split of about 730 and 183 ps would hold both. The lane's own sign-off
-  reads the same outputs at +20.2 ps against 740 ps, and the difference
-  between the two readings (about 27 ps) has not been traced. The spine's
-  hold share of the index inputs is -0.3 ps at FF in `shift`. This keeps
-  release 1.0 from being signed off. In the clean sign-off run the spine's
-  side overran the results by 35.9 ps and the scan inputs by 58.0 ps.
-- The spine's own clock tree came out worse in the release sign-off run
-  than before: the tree builder's latest flop was 89 ps later, the trim
-  step added 61 `BUFx2` (five in series ahead of one second-level buffer),
-  and insertion rose to 538.8 ps at SS (limit 600), skew to 72.0 ps. Why
-  the builder's tree is later has not been read.
-- The trunk and H-tree carry double spacing but no shield. Crosstalk was
-  bounded on the clean sign-off run's layout only, by scaling the clock
-  nets' coupling by 0 and 2 where switching windows overlap: the scripted
-  tree was safe for delay, and the spine's own tree could take the worst
-  setup path to -12.1 ps at SS (runs/clock_crosstalk.rst). No
-  signal-integrity tool is installed.
-- The ECO stage's repair-and-reroute branch has run once, on the lane in a
-  scratch copy with a raised hold uncertainty, and not at the top. The
-  top's global-route script is a copy of the common one with the top's
-  margins, clock layers and spacing rule.
+- **Slew at the top** (release 1.1 sign-off run). `net11560`, a placement
+  buffer's net with 84 loads in a box of 28 x 21 um at the south edge of
+  the staging strip, was routed as a chain on the lower layers: up to
+  5.0 kOhm from the driver, 413 ps of slew at FF against 320 ps (43 pins
+  over at FF, 30 at SS, in both modes). The
+  global-route estimate showed nothing, and the ECO stage's reroute branch
+  repaired on wire-load models (EST-0027), so it kept the net. The fix is a
+  split of the loads of every net that the routed parasitics show over the
+  limit, ahead of the reroute; it has not been run through a reroute at the
+  top. One attempt so far.
+- **Port budgets.** The lane's side now agrees with flat timing. The split
+  of the results (729 / 184 ps) came from the release 1.0 layout, and in the
+  release 1.1 sign-off run the spine's share is -19.6 ps at SS in `func`
+  (lane 2), while the lane's keeps +28.9 ps and the flat slack is +17.9 ps.
+  The new spine tree holds back fewer clock gates, and the result FIFOs'
+  gate enables lost the time that the old trim buffers had given them. Every
+  other share is positive at both corners in both modes, the spine's hold
+  share of the index inputs included (+26.4 ps at FF in `shift`). Attempts:
+  the clean sign-off run, the release 1.0 run and the release 1.1 run, each
+  with a different split or model.
+- **Flat setup of a scan input in `func`.** Flat timing reads `scan_in[17]`
+  to the SI pin of a lane 3 flop at -4.3 ps at SS. The lane's SDC makes that
+  setup false in `func`, since a scan flop captures SI only while `scan_en`
+  is high, but the top's SDC does not, so flat timing and the crosstalk
+  bound time it. Every other flat path meets setup (+4.6 ps worst).
+- **Crosstalk bound** (`make clock_crosstalk`, release 1.1 layout): setup
+  -6.9 ps at SS on a distributor path, hold +6.5 / +0.0 ps at SS / FF, tap
+  spread 3.2 / 1.9 ps. It scales the clock nets' coupling by 0 and 2 where
+  switching windows overlap. No signal-integrity tool is installed, and
+  the trunk and H-tree have double spacing but no shield.
+- **ECO reroute branch.** It ran at the top in the release 1.1 sign-off run
+  (0 DRC violations after 58 min of detailed route), and in a scratch trial
+  on the release 1.0 layout with a raised hold uncertainty, where its hold
+  repair spent the buffer cap on the margin and one hold buffer broke setup
+  (runs/top_eco_reroute.rst). The changes found there are not in the flow.
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.

@@ -196,6 +196,9 @@ are in [runs/mutants.rst](runs/mutants.rst).
   on the release 1.0 layout with a raised hold uncertainty, where its hold
   repair spent the buffer cap on the margin and one hold buffer broke setup
   (runs/top_eco_reroute.rst). The changes found there are not in the flow.
+- The tap spread rose from 0.4 ps at the tree stage to 2.7 ps at SS after
+  routing in the release 1.1 sign-off run (limit 15 ps). Its cause has not
+  been traced.
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.

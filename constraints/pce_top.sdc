@@ -85,3 +85,42 @@ port_budget axi_* [dict get [list func 470 shift $other] $mode]
 
 # reset, scan and completion
 port_budget {rst_n scan_* done_*} $other
+
+# scan inputs in func
+# scan_in reaches only the SI pins of the spine's scan flops and the lanes'
+# scan_in pins, behind which the lane's constraints check the same. A scan
+# flop captures D while SE is low, which scan_en holds in func, so scan_in
+# is never captured in that mode and its setup is not timed there; hold
+# stays timed, and shift times both. Any other endpoint stops the session.
+proc scan_in_ends {ports} {
+    set ends {}
+    set nets {}
+    foreach port $ports {
+        lappend nets {*}[get_nets -quiet [get_full_name $port]]
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set pin_name [get_full_name $pin]
+            set ref_name [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(BUF|HB)} $ref_name]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            } elseif {[string match */SI $pin_name] && [string match SDFH* $ref_name]} {
+                lappend ends $pin
+            } elseif {$ref_name eq "pce_lane" && [regexp {/scan_in\[\d+\]$} $pin_name]} {
+                lappend ends $pin
+            } else {
+                error "pce_top.sdc: scan_in reaches $pin_name of $ref_name, not a scan flop's SI pin or a lane's scan_in"
+            }
+        }
+        set nets $next
+    }
+    return $ends
+}
+set scan_inputs [matching ports scan_in*]
+set scan_in_ends [scan_in_ends $scan_inputs]
+if {$mode eq "func" && [llength $scan_in_ends]
+    && !([info exists ::timing_model_views] && $::timing_model_views)} {
+    # false path: scan_in is captured only in shift (reason above)
+    set_false_path -setup -from $scan_inputs
+}

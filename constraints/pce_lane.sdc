@@ -62,10 +62,10 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 # passes them straight to the prefix sum's selection and compaction, which
 # the latency of 17 cycles needs, and the FIFO entries' clock gates take
 # their enables about 130 ps before the flops' clock. The top therefore
-# takes 729 ps on res_valid, res_token, res_keep, res_untested and
-# res_index, and the lane 184 ps. Flat, the lane side needed 180 ps at SS
+# takes 753 ps on res_valid, res_token, res_keep, res_untested and
+# res_index, and the lane 160 ps. Flat, the lane side needed 155 ps at SS
 # (clock-to-output, inverter, output buffer and the clock spread below)
-# and the spine side 724 ps.
+# and the spine side 749 ps, and the 9 ps left over are shared equally.
 #
 # The scan ports' spine side holds the top scan port's own 40% of the
 # period as well as the spine's wire to the lane. scan_out takes 600 ps in
@@ -83,20 +83,22 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 # side as the launch, so it sees none of the spread of the clock ahead of
 # its flops, while the top's clock reaches them that much late or early.
 # Outputs therefore take the spread on top of the spine's share, and
-# inputs' hold takes it for the spine's registers: 35 ps at SS and 21 ps at
-# FF, half the early-to-late range at the lanes' flops in flat timing of
-# the release 1.0 sign-off run. The flow's sessions, which hold both
-# corners, take the slow figure for setup and the fast one for hold.
+# inputs' hold takes it for the spine's registers. It is half the
+# early-to-late range at the lanes' flops in flat timing, 29.5 ps at SS on
+# the shorter spine tree, taken as 30 ps. At FF the 21 ps of the longer
+# tree are kept (17.0 ps on the shorter one), since there it sets only hold.
+# The flow's sessions, which hold both corners, take the slow figure for
+# setup and the fast one for hold.
 set budget [dict get {func 566 shift 4000} $mode]
-set result_budget [dict get {func 729 shift 4000} $mode]
+set result_budget [dict get {func 753 shift 4000} $mode]
 set scan_budget [dict get {func 600 shift 4400} $mode]
 set scan_in_budget [dict get {func 566 shift 4400} $mode]
 set output_hold 16
-set spread [dict create slow {35 35} typical {35 21} fast {21 21}]
+set spread [dict create slow {30 30} typical {30 21} fast {21 21}]
 if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $spread $::env(SIGNOFF_ROLE)]} {
     lassign [dict get $spread $::env(SIGNOFF_ROLE)] setup_spread hold_spread
 } else {
-    lassign {35 21} setup_spread hold_spread
+    lassign {30 21} setup_spread hold_spread
 }
 set results [matching ports {res_valid res_token res_keep res_untested res_index*}]
 set scan_inputs [matching ports scan_in*]

@@ -27,10 +27,10 @@ set hold_uncertainty 8.0
 set output_hold 16.0
 # the lane's constraints let an input change this much before the mean
 # arrival, the spread of the spine registers' clock at this corner
-set hold_spread [dict get {slow 35.0 fast 21.0} $corner]
+set hold_spread [dict get {slow 30.0 fast 21.0} $corner]
 proc spine_budget {group direction mode} {
     switch -- "$group,$direction,$mode" {
-        "results,out,func" { return 729.0 }
+        "results,out,func" { return 753.0 }
         "scan,out,func" { return 600.0 }
         "scan,in,func" { return "" }
         "scan,out,shift" - "scan,in,shift" { return 4400.0 }

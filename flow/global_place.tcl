@@ -65,6 +65,9 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # repair
 estimate_parasitics -placement
+if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $repair_tns -verbose

@@ -40,6 +40,13 @@ set held_clock_nets {^clknet_clk_(trunk_\d+|root|htree.*|tap_.*|delay_\d+)$}
 # placement
 set place_density 0.55
 
+# fanout limit of the placement's electrical repair
+# the flow's own limit, not the SDC's. One placement buffer drove 84 AO221
+# pins in a 28 x 21 um cluster, and routed as a chain the net reached 413 ps
+# of slew at FF against 320 ps, where its global route had read well inside
+# the limit. With 32 loads a net spans about a third of such a cluster.
+set max_fanout 32
+
 # setup repair
 # the whole failing tail is repaired. The last run repaired only the worst
 # tenth, which the scan-enable endpoints filled while repair ran with

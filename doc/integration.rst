@@ -220,8 +220,8 @@ setup uncertainty. Three groups differ:
 
 - The results pass an empty result FIFO at the spine straight into the
   prefix sum, and the FIFO entries' clock gates take their enables about
-  130 ps before the flops' clock. The spine takes 729 ps of them and the
-  lane 184 ps, which covers its edge register, output buffer and clock
+  130 ps before the flops' clock. The spine takes 753 ps of them and the
+  lane 160 ps, which covers its edge register, output buffer and clock
   spread.
 - The lanes' ``scan_in`` and ``scan_out`` pass to the top's ports through
   wire and buffers alone, so their spine side also holds the top port's own
@@ -230,8 +230,9 @@ setup uncertainty. Three groups differ:
 - The setup of ``scan_in`` is not timed in the lane in mode ``func``. It
   reaches only the scan input (SI) of scan flops, which capture their data
   input while ``scan_en`` is low, and the lane's SDC stops the session if
-  any other endpoint appears in its fanout. Its hold is timed in both modes,
-  and the top times its setup flat.
+  any other endpoint appears in its fanout. The top's SDC makes the same
+  exception with the same check, which there ends on the spine's scan
+  flops and the lanes' ``scan_in`` pins. Its hold is timed in both modes.
 
 In mode ``shift`` the spine takes 40% of the period on every other port.
 Every output holds its value 16 ps beyond the hold uncertainty after the
@@ -240,8 +241,9 @@ to about 13 ps after the lanes' mean.
 
 Budgets count from the mean clock arrival at the lane's flops, midway
 between early and late. In flat timing the derates put a lane's flops
-35 ps (SS) or 21 ps (FF) late or early of that mean, and the spine's
-registers likewise. The lane alone reads an output's reference pin on the
+about 30 ps late or early of that mean at SS (29.5 ps in the release 1.1
+sign-off run) and 17 ps at FF, where the SDC keeps 21 ps for hold. The
+spine's registers move likewise. The lane alone reads an output's reference pin on the
 same side as the launch, so it would see none of that spread, and the
 lane's SDC adds it to the output delays and to the inputs' hold, which may
 change that much before the mean. With these terms the lane's own
@@ -254,7 +256,7 @@ Group                                              Dir    Spine   Lane    Spine 
 =================================================  =====  ======  ======  ======  ======
 index to lane (``tri_*`` except ``tri_credit``)    in     566     347     4,000   5,970
 vertex write broadcast (``vw_*``)                  in     566     347     4,000   5,970
-results (``res_*``)                                out    729     184     4,000   5,970
+results (``res_*``)                                out    753     160     4,000   5,970
 queue credits (``tri_credit``)                     out    566     347     4,000   5,970
 result credits (``res_credit``)                    in     566     347     4,000   5,970
 scan enable (``scan_en``)                          in     566     347     4,000   5,970

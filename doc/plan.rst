@@ -308,31 +308,33 @@ ps                             clock-to-output and up to 200 um of buffered
                                wire, about 300 ps at SS, so the spine gets
                                60% of the period and the lane the 347 ps
                                left after setup uncertainty
-result port budget, 729 / 184  an empty result FIFO at the spine passes the
+result port budget, 753 / 160  an empty result FIFO at the spine passes the
 ps                             results straight into the prefix sum, and
                                the FIFO entries' clock gates take their
                                enables about 130 ps before the flops'
-                               clock. In flat timing of the release 1.0
-                               sign-off run the lane side needed 180 ps at
-                               SS, 142 ps of it for the edge register,
-                               inverter and output buffer and 35 ps for
-                               its clock's spread, and the spine side
-                               724 ps, 48 ps of it for the clock gate's
-                               setup. The 9 ps left of 913 are split
-                               about evenly
-clock spread, 35 ps at SS and  the budgets count from the mean clock
+                               clock. In flat timing of the release 1.1
+                               sign-off run the lane side needed 155 ps at
+                               SS and the spine side 749 ps, on the spine
+                               tree without balancing chains, whose gates
+                               are clocked earlier than before. The 9 ps
+                               left of 913 are split evenly
+clock spread, 30 ps at SS and  the budgets count from the mean clock
 21 ps at FF                    arrival, midway between early and late,
                                and the derates put a lane's flops that
                                much late or early (half their range in
-                               flat timing, about 7% of the insertion).
-                               The lane reads an output's reference pin on
-                               the launch's side, so its SDC adds the
-                               spread to every output, and to every
-                               input's hold for the spine's registers
+                               flat timing, about 7% of the insertion:
+                               29.5 ps at SS in the release 1.1 sign-off
+                               run). The lane reads an output's reference
+                               pin on the launch's side, so its SDC adds
+                               the spread to every output, and to every
+                               input's hold for the spine's registers. At
+                               FF the 21 ps of the longer release 1.0
+                               tree are kept, above the 17.0 ps measured,
+                               since there the spread sets only hold
 scan port budget, 600 / 313    the spine side of the lanes' scan ports
 ps (out), none (in)            holds the top port's own 377 ps as well.
-                               The setup of scan_in is not timed in the
-                               lane in func, since scan flops ignore SI
+                               The setup of scan_in is not timed in func
+                               at either level, since scan flops ignore SI
                                while scan_en is low; in shift both take
                                4,400 ps
 output hold 16 ps              the spine's clock gates and flops are

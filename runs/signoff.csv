@@ -3,18 +3,18 @@ pce_lane,bench_cycles,1025
 pce_lane,bench_triangles_per_cycle,4
 pce_lane,bench_workload_end_ns,1002.88
 pce_lane,bench_workload_start_ns,37.248
-pce_lane,cell_area_um2,3678.97
+pce_lane,cell_area_um2,3681.81
 pce_lane,core_area_um2,8420.61
 pce_lane,die_area_um2,8836.94
 pce_lane,excepted_endpoints,4
 pce_lane,exceptions,2
-pce_lane,hold_slack_ns,0.010029
+pce_lane,hold_slack_ns,0.006571
 pce_lane,period_ns,0.943
-pce_lane,power_mw,61.5456
-pce_lane,setup_slack_ns,0.017624
+pce_lane,power_mw,61.5575
+pce_lane,setup_slack_ns,0.001756
 pce_lane,synth_cells,20687
 pce_lane,timed_endpoints,18938
-pce_lane,wire_length_um,151869
+pce_lane,wire_length_um,151488
 pce_top,bench_cycles,1025
 pce_top,bench_triangles_per_cycle,4
 pce_top,bench_workload_end_ns,1002.88

@@ -41,6 +41,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
 
+# scan_in is an asynchronous input in func by the SDC's false path: every
+# scan flop behind it takes D there, since scan_en holds SE low.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan_in is captured only in shift; in func the lanes' scan flops take D with SE held low by scan_en, and the lane's constraints stop if scan_in reaches any pin but a scan flop's SI"
+
 # fixed fields of the AXI write address channel, as the interface
 # specification states them: one ID, 64-byte beats, INCR bursts of at most
 # 16 beats, addresses on 64-byte lines

@@ -11,52 +11,54 @@ placements of the hardened lane `pce_lane`.
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
 Release 1.0, marked at commit ab24067, is still the current release, and it
-is **not signed off** (see [runs/release_signoff.rst](runs/release_signoff.rst)):
-signoff passes at both levels on its layout, but two shares of the lane's
-port budgets are short. The release 1.1 sign-off run, one `make -j 2 signoff
-NUM_CORES=8` from a fresh clone of 74ecab3 with an empty `build/`, took in
-the lane's port budgets with the top clock's spread, a spine tree without
-chains of balancing buffers and one global-route script for both levels
-(see [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst)). It did
-not sign off, so release 1.1 is not marked. The lane gives SIGNOFF PASS with
-the release bars. The top fails signoff's electrical check, because one
-84-load net of the spine was routed as a chain and reaches 413 ps of slew
-at FF against 320 ps. The spine's share of the results' budget is 19.6 ps short,
-and flat timing reads one functionally false scan input path at -4.3 ps
-(see Open items). The RTL is frozen (see the implementation plan, section
-"RTL freeze"), with three changes for timing since, each named in its run
+is **not signed off** (see [runs/release_signoff.rst](runs/release_signoff.rst)).
+Release 1.1 is not marked either. Its first sign-off run, one `make -j 2
+signoff NUM_CORES=8` from a fresh clone of 74ecab3 with an empty `build/`,
+failed signoff at the top on one net's slew
+(see [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst)). Its
+second build continued that run's build at cae9916 with make, which redid
+every stage whose inputs had changed, and signoff gives SIGNOFF PASS at
+both levels on it (see
+[runs/release_1_1_second_build.rst](runs/release_1_1_second_build.rst)).
+It took in a fanout limit in the top's placement repair, the results'
+port budgets derived from the first run's flat figures, and the lane's
+func-only false path on `scan_in` in the top's constraints. Every own
+check passes there but one: 9 short M5 jogs on one H-tree net
+(see Open items). A make from an empty `build/` has not been run at these
+commits. The RTL is frozen (see the implementation plan, section "RTL
+freeze"), with three changes for timing since, each named in its run
 record.
 
 ## Targets
 
-Measured figures come from the release 1.1 sign-off run (flow at 74ecab3).
+Measured figures come from the second release 1.1 build (flow at cae9916).
 Routed figures are signoff's, on extracted parasitics, unless the row names
 the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +17.6 ps; top +4.6 ps | [release 1.1 sign-off run](runs/release_1_1_signoff.rst) |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +31.7 / +10.0 ps (SS / FF); top +20.2 / +5.2 ps | as above |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +13.9 ps | [second release 1.1 build](runs/release_1_1_second_build.rst) |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +30.5 / +8.7 ps | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, release 1.1 sign-off run, and in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,108 placed | release 1.1 sign-off run |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,234 cells after routing | release 1.1 sign-off run, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | release 1.1 sign-off run |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | release 1.1 sign-off run |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 384.2 to 439.6 / 233.7 to 270.7 ps (SS / FF), skew 55.3 / 37.0 ps, tap spread 2.7 / 1.8 ps | release 1.1 sign-off run, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 42.8 ps at TT (signoff), worst tree pin 52.5 ps at SS (own) | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 0 of 254 shapes off M6 and M7 away from a pin; double spacing on both | `scripts/htree_layers.tcl`, release 1.1 sign-off run, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.00%; top 5.54% | `scripts/cell_shares.tcl`, release 1.1 sign-off run |
-| Hold buffers | under 10% of cell area | lane 3.68%; top 4.64% | `scripts/cell_shares.tcl`, release 1.1 sign-off run |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.429% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.65 / 1.49% | release 1.1 sign-off run |
-| Flat timing | setup and hold met across both levels | `func` setup -4.3 / +215.6 ps, hold +20.7 / +5.5 ps (SS / FF); `shift` hold +31.9 / +9.3 ps; the -4.3 ps is `scan_in[17]` to a lane's SI pin, false in `func` in the lane's SDC but not the top's: **open** | `scripts/flat_timing.tcl`, release 1.1 sign-off run |
-| Lane port budgets | spine 566 ps, results 729 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 35 / 21 ps (the lane's SDC) | every share positive but one: the spine's share of the results -19.6 ps at SS in `func` (lane's share +28.9, flat +17.9): **open** (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, release 1.1 sign-off run |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.5 mW, top with four lanes 301.3 mW, at TT on the workload (estimates) | release 1.1 sign-off run |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, release 1.1 sign-off run |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, release 1.1 sign-off run, and in CI |
-| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, release 1.1 sign-off run, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | release 1.1 sign-off run, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); release 1.1 sign-off run |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, second release 1.1 build, and in CI |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | second release 1.1 build |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,756 cells after routing | second release 1.1 build, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | second release 1.1 build |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | second release 1.1 build |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 400.3 to 448.2 / 242.9 to 273.7 ps (SS / FF), skew 47.9 / 30.8 ps, tap spread 4.4 / 2.7 ps | second release 1.1 build, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 47.4 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 9 of 266 shapes off M6 and M7 away from a pin, M5 jogs of 0.13 to 0.32 um on one delay buffer's net: **open**; double spacing on both | `scripts/htree_layers.tcl`, second release 1.1 build, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.23%; top 5.66% | `scripts/cell_shares.tcl`, second release 1.1 build |
+| Hold buffers | under 10% of cell area | lane 3.75%; top 4.48% | `scripts/cell_shares.tcl`, second release 1.1 build |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | second release 1.1 build |
+| Flat timing | setup and hold met across both levels | `func` setup +13.9 / +196.7 ps, hold +30.5 / +9.5 ps (SS / FF); `shift` hold +32.7 / +9.5 ps | `scripts/flat_timing.tcl`, second release 1.1 build |
+| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +22.6, lane +5.6, flat +38.6 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, second release 1.1 build |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | second release 1.1 build |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, second release 1.1 build |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, second release 1.1 build, and in CI |
+| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, second release 1.1 build, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | second release 1.1 build, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); second release 1.1 build |
 | Sign-off | SIGNOFF PASS at both levels | lane PASS with the release bars (30 checks, from the working copy on the run's databases); top FAIL on one check, slew on one net (43 pins over 320 ps at FF, 412.6 ps worst), 28 checks passed, drc on 173 of 864 windows: **open** | [release 1.1 sign-off run](runs/release_1_1_signoff.rst) |
 
 ## Closed and open
@@ -161,44 +163,26 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- **Slew at the top** (release 1.1 sign-off run). `net11560`, a placement
-  buffer's net with 84 loads in a box of 28 x 21 um at the south edge of
-  the staging strip, was routed as a chain on the lower layers: up to
-  5.0 kOhm from the driver, 413 ps of slew at FF against 320 ps (43 pins
-  over at FF, 30 at SS, in both modes). The
-  global-route estimate showed nothing, and the ECO stage's reroute branch
-  repaired on wire-load models (EST-0027), so it kept the net. The fix is a
-  split of the loads of every net that the routed parasitics show over the
-  limit, ahead of the reroute; it has not been run through a reroute at the
-  top. One attempt so far.
-- **Port budgets.** The lane's side now agrees with flat timing. The split
-  of the results (729 / 184 ps) came from the release 1.0 layout, and in the
-  release 1.1 sign-off run the spine's share is -19.6 ps at SS in `func`
-  (lane 2), while the lane's keeps +28.9 ps and the flat slack is +17.9 ps.
-  The new spine tree holds back fewer clock gates, and the result FIFOs'
-  gate enables lost the time that the old trim buffers had given them. Every
-  other share is positive at both corners in both modes, the spine's hold
-  share of the index inputs included (+26.4 ps at FF in `shift`). Attempts:
-  the clean sign-off run, the release 1.0 run and the release 1.1 run, each
-  with a different split or model.
-- **Flat setup of a scan input in `func`.** Flat timing reads `scan_in[17]`
-  to the SI pin of a lane 3 flop at -4.3 ps at SS. The lane's SDC makes that
-  setup false in `func`, since a scan flop captures SI only while `scan_en`
-  is high, but the top's SDC does not, so flat timing and the crosstalk
-  bound time it. Every other flat path meets setup (+4.6 ps worst).
-- **Crosstalk bound** (`make clock_crosstalk`, release 1.1 layout): setup
-  -6.9 ps at SS on a distributor path, hold +6.5 / +0.0 ps at SS / FF, tap
-  spread 3.2 / 1.9 ps. It scales the clock nets' coupling by 0 and 2 where
-  switching windows overlap. No signal-integrity tool is installed, and
-  the trunk and H-tree have double spacing but no shield.
-- **ECO reroute branch.** It ran at the top in the release 1.1 sign-off run
-  (0 DRC violations after 58 min of detailed route), and in a scratch trial
-  on the release 1.0 layout with a raised hold uncertainty, where its hold
-  repair spent the buffer cap on the margin and one hold buffer broke setup
-  (runs/top_eco_reroute.rst). The changes found there are not in the flow.
-- The tap spread rose from 0.4 ps at the tree stage to 2.7 ps at SS after
-  routing in the release 1.1 sign-off run (limit 15 ps). Its cause has not
-  been traced.
+- **H-tree layers** (second release 1.1 build). The net of the fourth
+  H-tree delay buffer, `clknet_clk_delay_3`, was routed on three M6 tracks
+  joined by three M5 jogs of 0.13 to 0.32 um in the spine, so
+  `scripts/htree_layers.tcl` counts 9 of 266 shapes off M6 and M7 away from
+  a pin and `make own_checks` fails on it. Its global-route guides lie on
+  M6 and M7 away from its pins, so the jogs come from the detailed router.
+- **Crosstalk bound** (`make clock_crosstalk`, second release 1.1 build):
+  setup -6.3 ps at SS on a distributor path, hold +14.8 / +2.3 ps at SS /
+  FF, tap spread 5.7 / 3.1 ps. It scales the clock nets' coupling by 0 and
+  2 where switching windows overlap. No signal-integrity tool is installed,
+  and the trunk and H-tree have double spacing but no shield.
+- **ECO reroute branch.** It ran at the top in the first release 1.1
+  sign-off run (0 DRC violations after 58 min of detailed route), and in a
+  scratch trial on the release 1.0 layout with a raised hold uncertainty,
+  where its hold repair spent the buffer cap on the margin and one hold
+  buffer broke setup (runs/top_eco_reroute.rst). In the first sign-off run it
+  repaired slew on wire-load models (EST-0027). The changes found there are
+  not in the flow.
+- A make from an empty `build/` has not been run at the second build's
+  commits.
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.

@@ -11,10 +11,11 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-These notes describe the layout of the release 1.1 sign-off run. Its lane
-gives SIGNOFF PASS with the release bars, and its top fails signoff's slew
-check on one net. Neither release 1.0 nor that run is signed off; the misses
-and the other limits are listed under `Known limits`_.
+These notes describe the layout of the second release 1.1 build, on which
+signoff gives SIGNOFF PASS at both levels. That build was made by
+continuing an earlier build, not from an empty one, and one H-tree net
+leaves M6 for three short jogs, so release 1.1 is not marked. The limits
+are listed under `Known limits`_.
 
 
 Placement
@@ -204,7 +205,7 @@ Chains              Flops each  Where
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of the release 1.1 sign-off run, read by
+The lengths are those of the routed layout of the second release 1.1 build, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -280,18 +281,15 @@ share of each side, which may come from different paths, and ``false``
 where the lane does not time the group's setup. ``make port_budgets``
 writes it and fails where a share is negative.
 
-The worst shares in the release 1.1 sign-off run, in ps, negative where a
+The worst shares in the second release 1.1 build, in ps, negative where a
 side overruns its budget:
 
 .. include:: tables/port_budgets.rst
 
-The lane's side of every group is positive. The spine's share of the
-results is 19.6 ps short at SS in mode ``func`` (lane 2), where the flat
-slack is +17.9 ps and the lane's share +28.9 ps. The split of 729 and
-184 ps was derived from the release 1.0 layout, and the spine tree of this
-run holds back fewer of the result FIFOs' clock gates, whose enables lost
-that time. The spine's hold share of the index inputs, short by 0.3 ps in
-release 1.0, is +26.4 ps at FF in mode ``shift``.
+Every share is positive at both corners in both modes. The results, the
+tightest group, keep +22.6 ps on the spine's side and +5.6 ps on the
+lane's at SS in mode ``func``, with a flat slack of +38.6 ps. The lane's
+own sign-off reads its side 3.8 ps stricter than the flat split.
 
 
 Clock tree of the top
@@ -331,10 +329,11 @@ trunk and branch buffers stand clear of the M7 supply straps, and in global
 routing only the trunk and H-tree nets are held to M6 and M7. After the
 repairs' incremental routes, a held net whose guides leave M6 and M7 away
 from its pins, or that changes M7 columns between its pins' rows, is given
-a pin stack, an M6 hop and one M7 column. In the release 1.1 sign-off run
-this rebuilt the guides of the east branch, and every shape of the 13
-tree nets lies on M6 or M7 except the via stacks at their pins
-(``scripts/htree_layers.tcl``, 254 shapes). From global routing on,
+a pin stack, an M6 hop and one M7 column. In the second release 1.1 build
+every shape of the 14 tree nets lies on M6 or M7 except the via stacks at
+their pins and three M5 jogs of 0.13 to 0.32 um on ``clknet_clk_delay_3``,
+which the detailed router added between M6 tracks in the spine
+(``scripts/htree_layers.tcl``, 9 of 266 shapes). From global routing on,
 the held nets keep double spacing on M6 and M7, since a result net on the
 next M7 track of one branch clocked two lanes 11 ps late in the clean
 sign-off run (see the run record "Clock coupling and tap spread"). The tap
@@ -346,12 +345,14 @@ clock_check clock_table`` on the final layout, are:
 
 .. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 2.7 and 1.8 ps (limit 15). Flop skew across both
-levels: 55.3 and 37.0 ps (limit 100). Largest insertion: 439.6 ps at SS
-(limit 600). The figures are from the release 1.1 sign-off run. The spine's
-own tree sets the skew and the insertion. In that run its trim step added
-13 ``BUFx2``, at most two in series, and the latency match three delay
-buffers on the H-tree.
+Tap spread at SS and FF: 4.4 and 2.7 ps (limit 15). Flop skew across both
+levels: 47.9 and 30.8 ps (limit 100). Largest insertion: 448.2 ps at SS
+(limit 600). The figures are from the second release 1.1 build. The
+spine's own tree sets the skew and the insertion. In that build its trim
+step added 22 ``BUFx2`` and the latency match four delay buffers on the
+H-tree. The tap spread comes from the two H-tree branches' coupling: they
+route alike, but their neighbours give them 17.2 and 15.1 fF (first
+release 1.1 run).
 
 
 Known limits
@@ -360,15 +361,14 @@ Known limits
 - Release 1.0 is not signed off. Both levels give SIGNOFF PASS with the
   release bars on its layout, but the lane's share of the results is 7.2 ps
   short and the spine's hold share of the index inputs 0.3 ps short. The
-  release 1.1 sign-off run, whose layout these notes describe, did not sign
-  off either: one spine net of the top exceeds the slew limit (413 ps at
-  FF against 320 ps), the spine's share of the results is 19.6 ps short
-  (see `Port budgets of the lane`_), and flat timing reads a scan input's
-  path into a lane, which is false in mode ``func``, at -4.3 ps.
+  first release 1.1 sign-off run failed signoff on one spine net's slew.
+  The second build, whose layout these notes describe, signs off at both
+  levels, but it was not made from an empty build, and one H-tree net
+  has three M5 jogs (see `Clock tree of the top`_).
 - The trunk and H-tree have double spacing on M6 and M7 but no shield. A
   bound from scaled coupling capacitance (``make clock_crosstalk``) gives
-  the worst setup path -6.9 ps at SS and the worst hold path +0.0 ps at FF
-  on the release 1.1 layout.
+  the worst setup path -6.3 ps at SS and the worst hold path +2.3 ps at FF
+  on the second release 1.1 build.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
@@ -377,6 +377,6 @@ Known limits
   twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
-- In the top's sign-off run of the release 1.1 sign-off run the drc deck ran on
+- In the top's sign-off run of the second release 1.1 build the drc deck ran on
   173 of the die's 864 windows. The antenna check is not applicable at the
   top.

@@ -617,3 +617,13 @@ NUM_CORES=8`` from a fresh clone of 74ecab3, did not sign off, so release
 top one 84-load net exceeds the slew limit, the spine's share of the results
 is 19.6 ps short, and flat timing reads a scan input's path into a lane,
 false in mode ``func``, at -4.3 ps.
+
+The second release 1.1 build (runs/release_1_1_second_build.rst) continued
+that run's build at cae9916, with a fanout limit of 32 in the top's
+placement repair, the results split 753 / 160 ps from that run's flat
+figures, and the lanes' false path on ``scan_in`` in the top's
+constraints. Signoff gives SIGNOFF PASS at both levels on it, and the port
+budgets and flat timing pass in both modes at both corners. Release 1.1 is
+not marked yet, because the build was not made from an empty ``build/``
+and one H-tree net has three short M5 jogs, which ``make htree_layers``
+fails.

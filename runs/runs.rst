@@ -23,6 +23,28 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - cae9916, continuing the release 1.1 sign-off run's build from synthesis
+     - routed, ECO (11 flavour swaps), GDS, views, whole sign-off run: PASS (``--record``); H-tree layers fail on three M5 jogs (own check)
+     - +13.9
+     - 0
+     - +30.5 / +8.7
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,655 (cells after routing)
+     - 233.23 x 356.13
+     - `Release 1.1, second sign-off build <release_1_1_second_build.rst>`_
+   * - ``pce_lane``
+     - cae9916, continuing the release 1.1 sign-off run's build from the floorplan
+     - routed, GDS, views, whole sign-off run: PASS (``--record``)
+     - +1.8
+     - 0
+     - +29.2 / +6.6
+     - 0
+     - 0
+     - 3,682 (cells after routing)
+     - 76.95 x 114.84
+     - `Release 1.1, second sign-off build <release_1_1_second_build.rst>`_
+   * - ``pce_top``
      - 74ecab3 from an empty build
      - routed, ECO (flavour swaps, then repair and the whole layout routed again), GDS, views, whole sign-off run: FAIL on slew (one net, 43 pins over 320 ps at FF); flat setup -4.3 ps on a scan input and the spine's results share -19.6 ps (own checks)
      - +4.6

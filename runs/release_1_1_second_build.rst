@@ -25,7 +25,25 @@ Against the first release 1.1 run the flow took in four changes:
 Results
 -------
 
-MAKE_RESULT
+``make -j 2 signoff NUM_CORES=8`` at e84cace (8c87fa6 landed during it and
+changed only documents and the own checks' pending rows) redid the lane's
+stages up to the scan chains, since an own-check run in between had placed
+the lane at 6 threads, and kept every later stage of both levels, whose
+inputs were equal by content. Both sign-off runs passed, and one own check
+failed::
+
+    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS pce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    fail: 9 of 266 shapes of the trunk and H-tree lie off M6 and M7 away from a pin
+    htree_layers: FAIL
+
+So make ended in an error. ``signoff run --release`` then gave SIGNOFF PASS
+at both levels (30 checks each, ``lock`` included) on the same databases,
+from the working copy with ``build/`` linked to this build. Every other own
+check passed: flat timing and the port budgets in both modes at both
+corners, the clock checks at both levels, cell shares, the floorplan (15,909
+checks), the abstract placed twice, scan shift (4 and 20 chains), reset and
+latency.
 
 =================================  =======================  ========================
 Figure                             First release 1.1 run    This build
@@ -58,12 +76,13 @@ from ``make own_checks`` in this build.
 Slew on one spine net
 ---------------------
 
-In the first run one placement buffer (``place11561``, ``BUFx24``) drove
-84 ``AO221`` pins within 28 x 21 um. The router strung them as a chain,
-and the far loads reached 412.6 ps at FF against 320 ps. The net was made
-by the timing-driven placement's own repair, and nothing later limits a
-net's fanout, because neither Liberty nor the SDC sets one. In that placement 323 nets had more than 32 loads, and after global
-routing 178 nets still had more than 40 pins.
+In the first run one placement buffer (``place11561``, ``BUFx24``) drove 84
+``AO221`` pins within 28 x 21 um. The router strung them as a chain, and the
+far loads reached 412.6 ps at FF against 320 ps. The net was made by the
+placement stage's repair, and nothing in the flow limited a net's
+fanout, because neither Liberty nor the SDC sets one. In that placement 323
+nets had more than 32 loads, and after global routing 178 nets still had
+more than 40 pins.
 
 The top's placement repair now sets a fanout limit of 32 before its
 ``repair_design`` (the flow's own limit, not an SDC constraint). It found
@@ -159,8 +178,13 @@ fails::
     clknet_clk_delay_3  wire  M5  108.876  122.256  108.876  122.512  OUTSIDE
     fail: 9 of 266 shapes of the trunk and H-tree lie off M6 and M7 away from a pin
 
-Its global-route guides lie on M6 and M7 but for the pin stacks at its
-three pins, so the jogs come from the detailed router. This is open.
+Its global-route guides lie on M6 and M7 but for the pin stacks at its three
+pins, so the jogs come from the detailed router. The M6 run changes track
+three times between the delay buffer beside the trunk and the two branch
+buffers, and the router stepped down to M5 for each change. Why it did not
+step on M7 was not read, and no cure was tried: the net's route would have
+to be drawn on one M6 track, or given M7 guides for the steps, and checked
+in a detailed route of the top. This is open.
 
 
 Tap spread

@@ -59,19 +59,18 @@ the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 | Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, second release 1.1 build, and in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | second release 1.1 build, and CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); second release 1.1 build |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS with the release bars (30 checks, from the working copy on the run's databases); top FAIL on one check, slew on one net (43 pins over 320 ps at FF, 412.6 ps worst), 28 checks passed, drc on 173 of 864 windows: **open** | [release 1.1 sign-off run](runs/release_1_1_signoff.rst) |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (30 checks) and top PASS (30 checks) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, from the working copy on the build's databases); top drc on 173 of 864 windows | [second release 1.1 build](runs/release_1_1_second_build.rst) |
 
 ## Closed and open
 
-Closed: the lane's whole sign-off run with the release bars (SIGNOFF PASS)
-on the release 1.1 sign-off run's databases, the function checks at both
-levels (design, bench, coverage, mutants), throughput, latency, reset, the
-outlines and sizes, cell shares, the clock tree across both levels
-(insertion, skew, tap spread, slew at every tree pin), the H-tree's layers,
-scan shift, the floorplan, the abstract placed twice, flat hold in both
-modes and flat setup in `shift`. Open: the top's slew on one net, the
-spine's share of the results, one flat setup path in `func` and the other
-items below.
+Closed on the second release 1.1 build: both levels' whole sign-off runs
+(SIGNOFF PASS), the function checks at both levels (design, bench,
+coverage, mutants), throughput, latency, reset, the outlines and sizes,
+cell shares, the clock tree across both levels (insertion, skew, tap
+spread, slew at every tree pin), scan shift, the floorplan, the abstract
+placed twice, the lane's port budgets, and flat setup and hold in both
+modes. Open: three M5 jogs on one H-tree net, the crosstalk bound, a make
+from an empty `build/` at these commits, and the other items below.
 
 ## Estimates
 
@@ -139,8 +138,10 @@ top's flow, and the own checks beside the top's sign-off; the verdicts are
 in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`.
 From an empty `build/` it took 3 hours at 8 threads in the clean sign-off
 run, 4.5 hours in the release 1.0 sign-off run with other runs beside it,
-and about 5.2 hours in the release 1.1 sign-off run, whose ECO stage
-routed the whole top again (70 minutes).
+and about 5.2 hours in the first release 1.1 sign-off run, whose ECO stage
+routed the whole top again (70 minutes). The second release 1.1 build,
+which continued a build, took 2.7 hours from the top's synthesis to its
+views.
 Give `make` the same `NUM_CORES` as the build it continues: the stage
 stamps hold the thread count, so another count rebuilds from synthesis.
 
@@ -157,8 +158,9 @@ with the floorplan check, and `signoff run --early` on the lane's globally
 placed database and on the top's synthesised netlist. The top's early check
 reads the lane's committed views (`-D lane_views=views/pce_lane`), so CI
 routes nothing. Each step's time is written to `build/ci/steps.txt`. On a
-clean clone with an empty HOME, `.ci/run` took 13.3 minutes with 8 cores at
-commit 74ecab3, beside the release 1.1 sign-off run. The mutant draws and their survivors
+clean clone with an empty HOME, `.ci/run` took 14 minutes at commit
+bd9f379 beside the top's detailed route, and 22 minutes at e84cace at low
+priority beside both levels' sign-off runs. The mutant draws and their survivors
 are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items

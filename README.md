@@ -159,8 +159,9 @@ placed database and on the top's synthesised netlist. The top's early check
 reads the lane's committed views (`-D lane_views=views/pce_lane`), so CI
 routes nothing. Each step's time is written to `build/ci/steps.txt`. On a
 clean clone with an empty HOME, `.ci/run` took 14 minutes at commit
-bd9f379 beside the top's detailed route, and 22 minutes at e84cace at low
-priority beside both levels' sign-off runs. The mutant draws and their survivors
+bd9f379 beside the top's detailed route, 22 minutes at e84cace at low
+priority beside both levels' sign-off runs, and 10.7 minutes alone at
+852f1b5. The mutant draws and their survivors
 are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items

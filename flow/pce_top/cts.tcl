@@ -153,6 +153,70 @@ proc clock_buffer {name x y input} {
     return $net
 }
 
+# one row for both branch buffers
+# The branch buffers were left at the root's height, between two rows, and
+# the legalizer put them in neighbouring rows with opposite orientations.
+# Their input pins were then 0.27 um apart, no M6 track reached both over
+# its pins, and the detailed router joined the bar's three M6 tracks with
+# M5 jogs in the spine. So both stand in the row nearest the root, in its
+# orientation, on a site clear of the straps and of fixed cells (the
+# endcaps at the halo's edge), and are fixed before legalization.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        set box [$inst getBBox]
+        lappend fixed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc branch_site {x y direction} {
+    global block tree_buffer fixed_cells
+    set width [$tree_buffer getWidth]
+    set height [$tree_buffer getHeight]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $x || [$box xMax] < $x + $width || [$box yMax] - [$box yMin] != $height} {
+            continue
+        }
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    if {![llength $best]} {
+        error "cts: no row under the branch buffer at x [expr {$x / 1000.0}] um"
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set steps [expr {($x - $origin_x) / double($site)}]
+    set x [expr {$origin_x + $site * int($direction > 0 ? ceil($steps) : floor($steps))}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        set clear [clear_of_straps $x $width $direction]
+        if {$clear != $x} {
+            set steps [expr {($clear - $origin_x) / double($site)}]
+            set x [expr {$origin_x + $site * int($direction > 0 ? ceil($steps) : floor($steps))}]
+            set moved 1
+        }
+        foreach cell $fixed_cells {
+            lassign $cell left bottom right top
+            if {$bottom < $row_y + $height && $top > $row_y && $left < $x + $width && $right > $x} {
+                set x [expr {$x + $direction * $site}]
+                set moved 1
+                break
+            }
+        }
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+            error "cts: no free site for a branch buffer in row [$row getName]"
+        }
+    }
+    return [list $x $row_y [$row getOrient]]
+}
+
 set trunk_step [expr {50 * $dbu}]
 set net $clock_net
 set y [expr {[$port_box yMax] + 2 * $dbu}]
@@ -190,8 +254,15 @@ foreach side {west east} {
     } else {
         set branch_x [clear_of_straps [expr {[$lane_box xMin] - $halo - [$tree_buffer getWidth]}] [$tree_buffer getWidth] -1]
     }
-    utl::report [format "cts: %s branch at x %.3f um" $side [expr {$branch_x / double($dbu)}]]
-    set branch_net [clock_buffer clk_htree_$side $branch_x $root_y $htree_net]
+    set direction [expr {$side eq "west" ? 1 : -1}]
+    lassign [branch_site $branch_x $root_y $direction] branch_x branch_y orient
+    utl::report [format "cts: %s branch at (%.3f %.3f) um, %s" $side [expr {$branch_x / double($dbu)}] \
+        [expr {$branch_y / double($dbu)}] $orient]
+    set branch_net [clock_buffer clk_htree_$side $branch_x $branch_y $htree_net]
+    set branch [$block findInst clk_htree_$side]
+    $branch setOrient $orient
+    $branch setLocation $branch_x $branch_y
+    $branch setPlacementStatus FIRM
     foreach tap $column {
         lassign $tap iterm x y
         set lane [[$iterm getInst] getName]

@@ -522,7 +522,13 @@ run north and south to a tap buffer beside each lane's ``clk`` pin. The
 script finds every position from the lanes' pins and the die, so the tree
 follows the floorplan. A trunk or branch buffer that would stand under an
 M7 supply strap is moved off it, to the next gap between strap pairs, so
-that its upright run has M7 tracks above it. In global routing only the
+that its upright run has M7 tracks above it. Both branch buffers stand in
+the row nearest the root, in that row's orientation, and are fixed before
+legalization, so that their input pins lie on the same M6 tracks and the
+bar can run straight between them. Left at the root's height, between two
+rows, they were legalized into neighbouring rows with opposite orientations,
+0.27 um apart, and the detailed router joined the bar's M6 tracks with M5
+jogs in the second release 1.1 build. In global routing only the
 trunk and H-tree nets are held to M6 and M7. The spine tree's own nets take
 the signal layers, since held there as well they crowded M6 and M7 around
 the root. The staging RAMs hang on the spine tree as the

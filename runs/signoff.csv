@@ -19,15 +19,15 @@ pce_top,bench_cycles,1025
 pce_top,bench_triangles_per_cycle,4
 pce_top,bench_workload_end_ns,1002.88
 pce_top,bench_workload_start_ns,37.248
-pce_top,cell_area_um2,9655.4
+pce_top,cell_area_um2,9657.47
 pce_top,core_area_um2,80531.4
 pce_top,die_area_um2,83058.8
 pce_top,excepted_endpoints,20
 pce_top,exceptions,2
-pce_top,hold_slack_ns,0.008666
+pce_top,hold_slack_ns,0.008352
 pce_top,period_ns,0.943
-pce_top,power_mw,301.769
-pce_top,setup_slack_ns,0.013853
+pce_top,power_mw,301.768
+pce_top,setup_slack_ns,0.012436
 pce_top,synth_cells,50446
 pce_top,timed_endpoints,53496
-pce_top,wire_length_um,716246
+pce_top,wire_length_um,716294

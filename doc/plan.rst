@@ -528,7 +528,9 @@ legalization, so that their input pins lie on the same M6 tracks and the
 bar can run straight between them. Left at the root's height, between two
 rows, they were legalized into neighbouring rows with opposite orientations,
 0.27 um apart, and the detailed router joined the bar's M6 tracks with M5
-jogs in the second release 1.1 build. In global routing only the
+jogs in the second release 1.1 build. In one row the bar still steps up a track at
+the root, where the trunk lands on M6 at the root buffer's input beside the
+M6 supply strap pair (third release 1.1 build). In global routing only the
 trunk and H-tree nets are held to M6 and M7. The spine tree's own nets take
 the signal layers, since held there as well they crowded M6 and M7 around
 the root. The staging RAMs hang on the spine tree as the
@@ -633,3 +635,11 @@ budgets and flat timing pass in both modes at both corners. Release 1.1 is
 not marked yet, because the build was not made from an empty ``build/``
 and one H-tree net has three short M5 jogs, which ``make htree_layers``
 fails.
+
+The third release 1.1 build (runs/release_1_1_third_build.rst), one make
+from an empty build at 8c4fcdc, took in the branch buffers' common row.
+Signoff gives SIGNOFF PASS at both levels on it, with and without the
+release bars, and every own check passes but ``make htree_layers``: the
+bar now runs on one M6 track, but steps around the trunk's M6 landing at
+the root buffer with two M5 jogs. Release 1.1 is therefore still not
+marked.

@@ -23,6 +23,28 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - 8c4fcdc from an empty build
+     - routed, ECO (11 flavour swaps), GDS, views, whole sign-off run: PASS, also with the release bars; H-tree layers fail on two M5 jogs at the root (own check)
+     - +12.4
+     - 0
+     - +31.1 / +8.4
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,658 (cells after routing)
+     - 233.23 x 356.13
+     - `Release 1.1, third sign-off build, from an empty build <release_1_1_third_build.rst>`_
+   * - ``pce_lane``
+     - 8c4fcdc from an empty build
+     - routed, GDS, views, whole sign-off run: PASS, also with the release bars; equal to the second build's lane
+     - +1.8
+     - 0
+     - +29.2 / +6.6
+     - 0
+     - 0
+     - 3,682 (cells after routing)
+     - 76.95 x 114.84
+     - `Release 1.1, third sign-off build, from an empty build <release_1_1_third_build.rst>`_
+   * - ``pce_top``
      - cae9916, continuing the release 1.1 sign-off run's build from synthesis
      - routed, ECO (11 flavour swaps), GDS, views, whole sign-off run: PASS (``--record``); H-tree layers fail on three M5 jogs (own check)
      - +13.9

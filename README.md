@@ -12,65 +12,75 @@ placements of the hardened lane `pce_lane`.
 
 Release 1.0, marked at commit ab24067, is still the current release, and it
 is **not signed off** (see [runs/release_signoff.rst](runs/release_signoff.rst)).
-Release 1.1 is not marked either. Its first sign-off run, one `make -j 2
-signoff NUM_CORES=8` from a fresh clone of 74ecab3 with an empty `build/`,
-failed signoff at the top on one net's slew
-(see [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst)). Its
-second build continued that run's build at cae9916 with make, which redid
-every stage whose inputs had changed, and signoff gives SIGNOFF PASS at
-both levels on it (see
+Release 1.1 is not marked yet. Its third build, one `make -j 2 signoff
+NUM_CORES=8` from a fresh clone of 8c4fcdc with an empty `build/`, took
+3 h 40 min and gave SIGNOFF PASS at both levels, and `signoff run
+--release` gave SIGNOFF PASS at both levels on its databases, lock
+included (see
+[runs/release_1_1_third_build.rst](runs/release_1_1_third_build.rst)).
+One own check fails on it, so that make ends in an error: two short M5
+jogs on the H-tree's bar at the root (`make htree_layers`, see Open
+items). The check passed in the clean sign-off run and in release 1.0, and
+the release 1.1 builds' bar is a new miss, with one cure in the flow
+(8c4fcdc, 9 shapes to 6) and one tried on a scratch copy. The crosstalk
+bound is open too, and is not a gate.
+
+Release 1.1's first sign-off run, from a fresh clone of 74ecab3, failed
+signoff at the top on one net's slew (see
+[runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst)); its second
+build continued that run's build at cae9916 and took in a fanout limit in
+the top's placement repair, the results' port budgets derived from the
+first run's flat figures, and the lane's func-only false path on `scan_in`
+in the top's constraints (see
 [runs/release_1_1_second_build.rst](runs/release_1_1_second_build.rst)).
-It took in a fanout limit in the top's placement repair, the results'
-port budgets derived from the first run's flat figures, and the lane's
-func-only false path on `scan_in` in the top's constraints. Every own
-check passes there but one: 9 short M5 jogs on one H-tree net
-(see Open items). A make from an empty `build/` has not been run at these
-commits. The RTL is frozen (see the implementation plan, section "RTL
+The third build added only the H-tree branch buffers' common row.
+The RTL is frozen (see the implementation plan, section "RTL
 freeze"), with three changes for timing since, each named in its run
 record.
 
 ## Targets
 
-Measured figures come from the second release 1.1 build (flow at cae9916).
+Measured figures come from the third release 1.1 build (a make from an
+empty `build/` at 8c4fcdc).
 Routed figures are signoff's, on extracted parasitics, unless the row names
 the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +13.9 ps | [second release 1.1 build](runs/release_1_1_second_build.rst) |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +30.5 / +8.7 ps | as above |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +12.4 ps | [third release 1.1 build](runs/release_1_1_third_build.rst) |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +31.1 / +8.4 ps | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, second release 1.1 build, and in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | second release 1.1 build |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,756 cells after routing | second release 1.1 build, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | second release 1.1 build |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | second release 1.1 build |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 400.3 to 448.2 / 242.9 to 273.7 ps (SS / FF), skew 47.9 / 30.8 ps, tap spread 4.4 / 2.7 ps | second release 1.1 build, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 47.4 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 9 of 266 shapes off M6 and M7 away from a pin, M5 jogs of 0.13 to 0.32 um on one delay buffer's net: **open**; double spacing on both | `scripts/htree_layers.tcl`, second release 1.1 build, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.23%; top 5.66% | `scripts/cell_shares.tcl`, second release 1.1 build |
-| Hold buffers | under 10% of cell area | lane 3.75%; top 4.48% | `scripts/cell_shares.tcl`, second release 1.1 build |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | second release 1.1 build |
-| Flat timing | setup and hold met across both levels | `func` setup +13.9 / +196.7 ps, hold +30.5 / +9.5 ps (SS / FF); `shift` hold +32.7 / +9.5 ps | `scripts/flat_timing.tcl`, second release 1.1 build |
-| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +22.6, lane +5.6, flat +38.6 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, second release 1.1 build |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | second release 1.1 build |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, second release 1.1 build |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, second release 1.1 build, and in CI |
-| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, second release 1.1 build, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | second release 1.1 build, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); second release 1.1 build |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (30 checks) and top PASS (30 checks) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, from the working copy on the build's databases); top drc on 173 of 864 windows | [second release 1.1 build](runs/release_1_1_second_build.rst) |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, third release 1.1 build, and in CI |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | third release 1.1 build |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,753 cells after routing | third release 1.1 build, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | third release 1.1 build |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | third release 1.1 build |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 400.6 to 448.7 / 242.9 to 272.8 ps (SS / FF), skew 48.1 / 29.9 ps, tap spread 2.8 / 1.8 ps | third release 1.1 build, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 47.0 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 6 of 261 shapes off M6 and M7 away from a pin, two M5 jogs of 0.13 um on the bar at the root: **open**; double spacing on both | `scripts/htree_layers.tcl`, third release 1.1 build, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.23%; top 5.57% | `scripts/cell_shares.tcl`, third release 1.1 build |
+| Hold buffers | under 10% of cell area | lane 3.75%; top 4.47% | `scripts/cell_shares.tcl`, third release 1.1 build |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | third release 1.1 build |
+| Flat timing | setup and hold met across both levels | `func` setup +12.4 / +199.5 ps, hold +31.1 / +8.4 ps (SS / FF); `shift` hold +33.3 / +9.1 ps | `scripts/flat_timing.tcl`, third release 1.1 build |
+| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +6.8, lane +5.7, flat +25.7 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, third release 1.1 build |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | third release 1.1 build |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, third release 1.1 build |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, third release 1.1 build, and in CI |
+| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, third release 1.1 build, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | third release 1.1 build, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); third release 1.1 build |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (29 checks each, no lock beside the clone) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, lock included, from the working copy on the build's databases); top drc on 173 of 864 windows | [third release 1.1 build](runs/release_1_1_third_build.rst) |
 
 ## Closed and open
 
-Closed on the second release 1.1 build: both levels' whole sign-off runs
+Closed on the third release 1.1 build, a make from an empty `build/`: both levels' whole sign-off runs
 (SIGNOFF PASS), the function checks at both levels (design, bench,
 coverage, mutants), throughput, latency, reset, the outlines and sizes,
 cell shares, the clock tree across both levels (insertion, skew, tap
 spread, slew at every tree pin), scan shift, the floorplan, the abstract
 placed twice, the lane's port budgets, and flat setup and hold in both
-modes. Open: three M5 jogs on one H-tree net, the crosstalk bound, a make
-from an empty `build/` at these commits, and the other items below.
+modes. Open: two M5 jogs on the H-tree's bar, the crosstalk bound, and the
+other items below.
 
 ## Estimates
 
@@ -138,10 +148,9 @@ top's flow, and the own checks beside the top's sign-off; the verdicts are
 in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`.
 From an empty `build/` it took 3 hours at 8 threads in the clean sign-off
 run, 4.5 hours in the release 1.0 sign-off run with other runs beside it,
-and about 5.2 hours in the first release 1.1 sign-off run, whose ECO stage
-routed the whole top again (70 minutes). The second release 1.1 build,
-which continued a build, took 2.7 hours from the top's synthesis to its
-views.
+about 5.2 hours in the first release 1.1 sign-off run, whose ECO stage
+routed the whole top again (70 minutes), and 3 h 40 min in the third
+release 1.1 build, with its ECO stage on the swap branch.
 Give `make` the same `NUM_CORES` as the build it continues: the stage
 stamps hold the thread count, so another count rebuilds from synthesis.
 
@@ -166,15 +175,21 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- **H-tree layers** (second release 1.1 build). The net of the fourth
-  H-tree delay buffer, `clknet_clk_delay_3`, was routed on three M6 tracks
-  joined by three M5 jogs of 0.13 to 0.32 um in the spine, so
-  `scripts/htree_layers.tcl` counts 9 of 266 shapes off M6 and M7 away from
-  a pin and `make own_checks` fails on it. Its global-route guides lie on
-  M6 and M7 away from its pins, so the jogs come from the detailed router.
-- **Crosstalk bound** (`make clock_crosstalk`, second release 1.1 build):
-  setup -6.3 ps at SS on a distributor path, hold +14.8 / +2.3 ps at SS /
-  FF, tap spread 5.7 / 3.1 ps. It scales the clock nets' coupling by 0 and
+- **H-tree layers** (third release 1.1 build). The bar of the H-tree,
+  `clknet_clk_delay_3`, now runs on one M6 track between the two branch
+  buffers, which stand in one row since 8c4fcdc (the second build had three
+  M5 jogs, 9 of 266 shapes). At the root it steps up one track for 1.15 um
+  with two M5 jogs, where the trunk lands on M6 at the root buffer's input
+  on the track below, beside the M6 supply strap pair. So
+  `scripts/htree_layers.tcl` counts 6 of 261 shapes off M6 and M7 away from
+  a pin and `make own_checks` fails on it. Moving the bar to the next gap
+  between strap pairs below the root, tried on a scratch copy, cleared its
+  guides but made the latency match stop one delay buffer early, and the
+  top's setup after global-route repair fell from +8.9 to -13.0 ps, so it
+  is not in the flow.
+- **Crosstalk bound** (`make clock_crosstalk`, third release 1.1 build):
+  setup -3.4 ps at SS on a distributor path, hold +15.7 / +0.2 ps at SS /
+  FF, tap spread 3.6 / 2.0 ps. It scales the clock nets' coupling by 0 and
   2 where switching windows overlap. No signal-integrity tool is installed,
   and the trunk and H-tree have double spacing but no shield.
 - **ECO reroute branch.** It ran at the top in the first release 1.1
@@ -184,8 +199,10 @@ are in [runs/mutants.rst](runs/mutants.rst).
   buffer broke setup (runs/top_eco_reroute.rst). In the first sign-off run it
   repaired slew on wire-load models (EST-0027). The changes found there are
   not in the flow.
-- A make from an empty `build/` has not been run at the second build's
-  commits.
+- The latency match stops on a threshold of half a delay buffer, and the
+  tree's geometry crosses it: with three buffers the lanes' middle was
+  8.3 ps early in this build, just over the 8.1 ps that stops it, and
+  7.1 ps early in the scratch trial above, which stopped there.
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.

@@ -101,7 +101,9 @@ fails.
 A further cure was tried on a scratch copy of the placement, not in the
 flow: the bar in the row nearest the middle of the next gap between M6
 strap pairs below the root (y = 118.800 um), away from every other tree
-buffer. Its global-route guides passed the check. But the branches grew
+buffer. Its global-route guides passed the check. Its detailed route
+(8 threads) was stopped in its second optimization pass, so whether the
+bar routes without jogs there is not known. But the branches grew
 3.3 um to the north lanes and shrank as much to the south, the latency
 match then stopped at three delay buffers instead of four (lane middle
 -7.1 ps from the spine's instead of +7.9 ps), and the top's setup after

@@ -307,8 +307,10 @@ Part        Built from
 ==========  ===========================================================
 trunk       ``BUFx12f`` buffers every 50 um up the spine's centre line,
             from the ``clk`` pin to the root
-root        midway between the lowest and highest lane ``clk`` pins, on
-            the die's centre line
+root        the root buffer, with the spine's and the H-tree's buffers
+            and the delay buffers above it, stacked on the die's centre
+            line from 1.5 um above the middle of the lowest and highest
+            lane ``clk`` pins, clear of the bar's row
 spine       a root buffer feeding the tree builder's tree of the spine's
             flops (``BUFx4``, ``BUFx8``, ``BUFx12``, one every 30 um,
             clusters of at most 12 sinks in 30 um), drivers over 45 ps
@@ -321,9 +323,9 @@ H-tree      a root buffer feeding a bar east and west to a branch buffer
             root, and a tap buffer beside each lane's ``clk`` pin,
             outside the lane's halo
 latency     ``BUFx12f`` delay buffers at the root on the spine branch or
-            the H-tree, until the middles of the arrival ranges of the
-            spine's flops and the lanes' flops at SS are within half a
-            buffer
+            the H-tree, until the middle of the arrival range of the
+            lanes' flops at SS is at or after the spine's flops', by less
+            than one buffer
 ==========  ===========================================================
 
 The plan routes the trunk and H-tree on M7 and the reserved M6 tracks. The

@@ -360,8 +360,9 @@ tree matching                  the earliest, mean and latest insertion
                                of the lane's flops at SS are written by
                                its build,
                                and the top's tree delays the early side at
-                               the root until the middles of the two
-                               arrival ranges are within half a buffer
+                               the root until the middle of the lanes'
+                               arrival range is at or after the spine's,
+                               by less than one buffer
 =============================  ==============================================
 
 
@@ -528,9 +529,14 @@ legalization, so that their input pins lie on the same M6 tracks and the
 bar can run straight between them. Left at the root's height, between two
 rows, they were legalized into neighbouring rows with opposite orientations,
 0.27 um apart, and the detailed router joined the bar's M6 tracks with M5
-jogs in the second release 1.1 build. In one row the bar still steps up a track at
-the root, where the trunk lands on M6 at the root buffer's input beside the
-M6 supply strap pair (third release 1.1 build). In global routing only the
+jogs in the second release 1.1 build. In one row the bar still stepped up a
+track at the root in the third release 1.1 build, where the trunk landed on
+M6 at the root buffer's input on the track under the bar's: the root buffer
+stood in the row above the branch buffers' and the spine branch buffer in
+the row below. So the whole root stack, the spine branch, root and H-tree
+buffers and the delay buffers, stands from 1.5 um above the taps' middle, at
+least three rows clear of the bar's row, and the trunk passes the bar on M7.
+In global routing only the
 trunk and H-tree nets are held to M6 and M7. The spine tree's own nets take
 the signal layers, since held there as well they crowded M6 and M7 around
 the root. The staging RAMs hang on the spine tree as the
@@ -540,8 +546,14 @@ A lane's flops sit behind the H-tree and the lane's own tree. The lane's
 build writes the earliest, mean and latest insertion of its flops, and the
 top's tree script adds BUFx12f buffers at the root, on the spine branch or
 on the H-tree, whichever is early, until the middle of the arrival range at
-the spine's flops and the middle of the range at the lanes' flops at SS are
-within half a buffer, which keeps the skew across both levels lowest. The
+the lanes' flops at SS is at or after the middle of the range at the spine's
+flops, by less than one buffer. The lanes are never left early, since the
+lane's output hold budget takes the spine's flops and gates as clocked at
+most 13 ps after the lanes' mean. The rule before, middles within half a
+buffer, stopped on a figure that the tree's geometry crossed: with three
+buffers the lanes were 8.3 ps early in the third release 1.1 build, which
+took a fourth, and 7.6 ps early once the root stack moved clear of the bar,
+which stopped at three, half a buffer being 8.1 ps. The
 register files' read clocks are left out on both sides, as the staging
 RAMs are at the top: counted in, they arrive 20 to 40 ps after the lane's
 latest flop and raised the lane's middle by 20 ps, so that the spine was

@@ -226,13 +226,25 @@ while {$y < $root_y - $trunk_step / 2} {
     set y [expr {$y + $trunk_step}]
     incr index
 }
-set root_net [clock_buffer clk_root $root_x $root_y $net]
-set spine_net [clock_buffer clk_spine $root_x [expr {$root_y - $dbu}] $root_net]
+# the root stack stands north of the bar
+# With the root buffer in the row above the branch buffers' and the spine
+# branch buffer in the row below, the trunk landed on M6 at the root
+# buffer's input on the track under the bar's, and the root's output
+# crossed the bar's row to the spine branch. The bar stepped up a track
+# round them with two M5 jogs (third release 1.1 build). So the whole root
+# stack, the spine branch, root and H-tree buffers and the delay buffers
+# above them, stands from 1.5 um above the tap pins' middle, at least three
+# rows clear of the branch buffers' row; the trunk passes the bar on M7 and
+# lands on M6 at the root, and the bar's only way down at the spine is the
+# via stack at the pin of the buffer that drives it.
+set stack_y [expr {$root_y + round(1.5 * $dbu)}]
+set root_net [clock_buffer clk_root $root_x [expr {$stack_y + $dbu}] $net]
+set spine_net [clock_buffer clk_spine $root_x $stack_y $root_net]
 foreach iterm $tree_roots {
     $iterm connect $spine_net
 }
 
-set htree_net [clock_buffer clk_htree $root_x [expr {$root_y + $dbu}] $root_net]
+set htree_net [clock_buffer clk_htree $root_x [expr {$stack_y + 2 * $dbu}] $root_net]
 set tap_buffers {}
 foreach side {west east} {
     set column {}
@@ -545,8 +557,17 @@ for {set pass 0} {$pass < 6} {incr pass} {
 # a lane's flops sit behind the H-tree and the lane's own tree, whose
 # insertion the lane's build measured (flops only, like the spine's side).
 # Buffers at the root delay whichever side is early, the spine branch or
-# the whole H-tree, until the middles of the two arrival ranges at SS are
-# within half a buffer, which keeps the skew across both levels lowest.
+# the whole H-tree, until the middle of the lanes' arrival range at SS is at
+# or after the spine's, by less than one buffer. The lanes are never left
+# early: the lane's output hold budget takes the spine's flops and gates as
+# clocked at most 13 ps after the lanes' mean, and the results' hold at FF
+# holds the thinnest share of the lane's budgets (3.8 ps in the third
+# release 1.1 build). The rule it replaces, middles within half a buffer,
+# stopped on a figure the tree's geometry crosses: with three buffers the
+# lanes were 8.3 ps early in the third release 1.1 build, which took a
+# fourth, and 7.6 ps early once the root stack moved clear of the bar,
+# which stopped at three, half a buffer being 8.1 ps. The skew across both
+# levels stays within one buffer's delay of its lowest.
 set lane_insertion {}
 set handle [open build/pce_lane/reports/clock_insertion.txt]
 foreach line [split [read $handle] \n] {
@@ -616,33 +637,29 @@ proc level_skew {means corner} {
     return [expr {$last - $first}]
 }
 
-set step 0
-set previous ""
+set step 0.0
 set delay_count 0
 while {1} {
     set means [mean_arrivals]
     set lead [lane_lead $means]
     utl::report [format "cts: spine %.1f to %.1f ps, taps %.1f ps (spread %.1f), lane middle %.1f ps later than the spine's at SS" \
         [dict get $means spine_low slow] [dict get $means spine_high slow] [dict get $means tap slow] [dict get $means tap_spread slow] $lead]
-    if {$previous ne "" && abs($lead) >= abs($previous)} {
-        error "cts: latency match diverges"
-    }
-    if {$step > 0 && abs($lead) <= $step / 2.0} {
+    # lanes at or after the spine, by less than one buffer (or 5 ps before
+    # any buffer has been measured)
+    if {$lead >= 0 && $lead < ($step > 0 ? $step : 5.0)} {
         break
     }
-    if {$step == 0 && abs($lead) < 5.0} {
-        break
+    if {$delay_count >= 16} {
+        error "cts: latency match takes more than 16 delay buffers"
     }
     # one more delay buffer at the root, on the early side
     if {$lead > 0} {
         set early_net $spine_net
-        set early_loads [$spine_net getITerms]
     } else {
         set early_net $htree_net
-        set early_loads [$htree_net getITerms]
     }
     set loads {}
-    foreach iterm $early_loads {
+    foreach iterm [$early_net getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
             lappend loads $iterm
         }
@@ -652,19 +669,34 @@ while {1} {
     }
     set count $delay_count
     incr delay_count
-    set delayed [clock_buffer clk_delay_$count $root_x [expr {$root_y + ($count + 2) * $dbu}] $early_net]
+    set delayed [clock_buffer clk_delay_$count $root_x [expr {$stack_y + ($count + 3) * $dbu}] $early_net]
     foreach iterm $loads {
         $iterm connect $delayed
+    }
+    estimate_parasitics -placement
+    set after [lane_lead [mean_arrivals]]
+    set step [expr {abs($lead - $after)}]
+    if {$step < 1.0 || ($lead < 0) != ($after > $lead)} {
+        error [format "cts: latency match diverges, lane middle %.1f ps before and %.1f ps after a delay buffer" $lead $after]
+    }
+    # a buffer on the spine branch that leaves the lanes early is taken out
+    if {$lead > 0 && $after < 0} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $early_net
+        }
+        odb::dbInst_destroy [$block findInst clk_delay_$count]
+        odb::dbNet_destroy $delayed
+        incr delay_count -1
+        estimate_parasitics -placement
+        utl::report [format "cts: a spine delay buffer would leave the lane middle %.1f ps early, taken out" [expr {-$after}]]
+        break
     }
     if {$lead > 0} {
         set spine_net $delayed
     } else {
         set htree_net $delayed
     }
-    estimate_parasitics -placement
-    set after [lane_lead [mean_arrivals]]
-    set step [expr {abs($lead - $after)}]
-    set previous $lead
 }
 
 # the trunk and H-tree stay as built

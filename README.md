@@ -176,17 +176,17 @@ are in [runs/mutants.rst](runs/mutants.rst).
 ## Open items
 
 - **H-tree layers** (third release 1.1 build). The bar of the H-tree,
-  `clknet_clk_delay_3`, now runs on one M6 track between the two branch
+  `clknet_clk_delay_3`, runs on one M6 track between the two branch
   buffers, which stand in one row since 8c4fcdc (the second build had three
   M5 jogs, 9 of 266 shapes). At the root it steps up one track for 1.15 um
   with two M5 jogs, where the trunk lands on M6 at the root buffer's input
-  on the track below, beside the M6 supply strap pair. So
-  `scripts/htree_layers.tcl` counts 6 of 261 shapes off M6 and M7 away from
-  a pin and `make own_checks` fails on it. Moving the bar to the next gap
-  between strap pairs below the root, tried on a scratch copy, cleared its
-  guides but made the latency match stop one delay buffer early, and the
-  top's setup after global-route repair fell from +8.9 to -13.0 ps, so it
-  is not in the flow.
+  on the track below. So `scripts/htree_layers.tcl` counts 6 of 261 shapes
+  off M6 and M7 away from a pin and `make own_checks` fails on it. Moving
+  the bar to the next gap between strap pairs below the root, tried on a
+  scratch copy, cleared its guides but made the latency match stop one
+  delay buffer early, so it is not in the flow. The flow now stacks the
+  root's buffers at least three rows clear of the bar's row, and a build
+  from an empty `build/` with it has not yet been recorded.
 - **Crosstalk bound** (`make clock_crosstalk`, third release 1.1 build):
   setup -3.4 ps at SS on a distributor path, hold +15.7 / +0.2 ps at SS /
   FF, tap spread 3.6 / 2.0 ps. It scales the clock nets' coupling by 0 and
@@ -199,10 +199,13 @@ are in [runs/mutants.rst](runs/mutants.rst).
   buffer broke setup (runs/top_eco_reroute.rst). In the first sign-off run it
   repaired slew on wire-load models (EST-0027). The changes found there are
   not in the flow.
-- The latency match stops on a threshold of half a delay buffer, and the
-  tree's geometry crosses it: with three buffers the lanes' middle was
-  8.3 ps early in this build, just over the 8.1 ps that stops it, and
-  7.1 ps early in the scratch trial above, which stopped there.
+- The latency match stopped on a threshold of half a delay buffer, and the
+  tree's geometry crossed it: with three buffers the lanes' middle was
+  8.3 ps early in the third build, just over the 8.1 ps that stopped it,
+  7.1 ps early in the scratch trial above and 7.6 ps early with the root
+  stack moved, both of which stopped there. The flow now adds buffers
+  until the lanes' middle is at or after the spine's, by less than one
+  buffer.
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.

@@ -215,38 +215,7 @@ set original [instance_snapshot $block]
 # reroute follows. Clock cells and held cells are left alone, except a
 # clock gate that is itself the failing endpoint and the driver of a clock
 # net over the clock-path limit.
-proc faster_master {inst} {
-    global db
-    set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
-        return ""
-    }
-    set master [$db findMaster $faster]
-    return [expr {$master eq "NULL" ? "" : $faster}]
-}
-
-proc swap_instance {cell {gate 0}} {
-    global swapped
-    set inst [sta::sta_to_db_inst $cell]
-    set name [$inst getName]
-    if {[dict exists $swapped $name] || ([$inst isDoNotTouch] && !$gate)} {
-        return 0
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {!$gate && $output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-        return 0
-    }
-    set faster [faster_master $inst]
-    if {$faster eq ""} {
-        return 0
-    }
-    dict set swapped $name [list [[$inst getMaster] getName] $faster]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
-    $inst setDoNotTouch $held
-    return 1
-}
+source flow/flavour_swaps.tcl
 
 proc only_setup_and_slew {figures} {
     dict for {key values} $figures {
@@ -267,19 +236,7 @@ if {[only_setup_and_slew $before]} {
     for {set round 1} {$round <= 10} {incr round} {
         set count 0
         read_constraints func
-        foreach corner $corners {
-            foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_margin] {
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    if {[get_property $pin direction] ne "output"} {
-                        continue
-                    }
-                    foreach cell [get_cells -quiet -of_objects $pin] {
-                        incr count [swap_instance $cell]
-                    }
-                }
-            }
-        }
+        incr count [swap_path_cells $swap_margin]
         unset_case_analysis $scan_enable
         foreach corner $corners {
             sta::redirect_string_begin

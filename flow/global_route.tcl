@@ -53,6 +53,14 @@ global_route -end_incremental -congestion_report_file $reports/11_congestion_rep
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $repair_tns
+# flavour swaps after the repair, where the level's settings ask for them
+if {[info exists groute_flavour_swaps] && $groute_flavour_swaps} {
+    source flow/flavour_swaps.tcl
+    set db [ord::get_db]
+    set swapped {}
+    set count [swap_setup_paths $groute_setup_margin $groute_flavour_swaps]
+    utl::report "global_route: $count cells swapped from L to SL on setup paths within $groute_setup_margin ps"
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]

@@ -59,6 +59,18 @@ set repair_tns 100
 # -12.5 ps routed.
 set groute_setup_margin 20
 
+# flavour swaps after the setup repair of global routing, at most this many
+# rounds. On a scratch copy of the tree that now stacks the root clear of
+# the H-tree bar, the repair stopped at -14.1 ps at idx_ready (RSZ-0062,
+# 125 endpoints failing), with eight L cells still on that path; it closed
+# at +8.9 ps on the third release 1.1 build's tree. Swapping the cells of
+# the paths within 5 ps to SL, as the ECO stage does on routed wires, gave
+# +0.7 ps in four rounds on the same database (109 cells), so the misses
+# are left to swaps before routing rather than to the ECO stage alone. The
+# lane's repair ends its global route with no failing endpoint and takes
+# none.
+set groute_flavour_swaps 10
+
 # slew is repaired to 65% of the limit. At 80%, six placement buffers' nets
 # still came out of detailed routing at 0.346 to 0.350 ns against 0.32,
 # because routed wires carry up to a third more capacitance than the global

@@ -588,6 +588,20 @@ until every pin they drive sees at most 120 ps at SS on placement
 parasitics. They are dont_touch, so setup repair cannot remove them, while
 repair_design can still buffer their nets.
 
+Global-route repair
+~~~~~~~~~~~~~~~~~~~
+
+After global routing, slew and capacitance are repaired to 65% of their
+limits and setup to a margin of 20 ps, since the detailed route costs
+about that much against the global route's estimate. At the top, the L
+cells of every setup path within that margin are then swapped to SL, in
+rounds, as the ECO stage does on the routed wires, before hold is
+repaired. On a tree with the root stack clear of the bar the repair
+stopped 14.1 ps short at ``idx_ready`` with eight L cells left on the path,
+where on the third release 1.1 build's tree it had ended 8.9 ps over; the
+swaps do not depend on which way the repair's search went. The lane's
+repair leaves no failing endpoint, and the lane takes no swaps.
+
 ECO
 ~~~
 

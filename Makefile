@@ -183,7 +183,7 @@ $(BUILD)/10_cts.odb: $(STAMPS)/10_cts.hash
 	$(call run,$(OPENROAD) $(call script,cts))
 
 # 11 global route and repair
-$(STAMPS)/11_groute.hash: $(BUILD)/10_cts.odb $(call script,global_route) flow/clock_layers.tcl flow/tree_guides.tcl flow/stage_report.tcl $(COMMON) FORCE
+$(STAMPS)/11_groute.hash: $(BUILD)/10_cts.odb $(call script,global_route) flow/clock_layers.tcl flow/tree_guides.tcl flow/flavour_swaps.tcl flow/stage_report.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/11_groute.odb: $(STAMPS)/11_groute.hash
 	$(call run,$(OPENROAD) $(call script,global_route))
@@ -195,7 +195,7 @@ $(BUILD)/12_route.odb: $(STAMPS)/12_route.hash
 	$(call run,$(OPENROAD) $(call script,detail_route))
 
 # 12 eco: repair and reroute what the routed layout still misses
-$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) flow/clock_layers.tcl flow/tree_guides.tcl $(COMMON) FORCE
+$(STAMPS)/12_eco.hash: $(BUILD)/12_route.odb $(call script,eco) flow/clock_layers.tcl flow/tree_guides.tcl flow/flavour_swaps.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD)/12_eco.odb: $(STAMPS)/12_eco.hash
 	$(call run,$(OPENROAD) $(call script,eco))

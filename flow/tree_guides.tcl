@@ -38,13 +38,18 @@ proc lift_tree_guides {} {
         }
         set cells {}
         set on_block 0
+        set driver_column ""
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 set on_block 1
             }
             set box [$iterm getBBox]
-            lappend cells [list [gcell_index $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            set cell [list [gcell_index $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
                 [gcell_index $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            lappend cells $cell
+            if {[$iterm isOutputSignal]} {
+                set driver_column [lindex $cell 0]
+            }
         }
         if {$on_block || [llength $cells] < 2} {
             continue
@@ -74,8 +79,19 @@ proc lift_tree_guides {} {
             continue
         }
 
-        # column of most pins
+        # column of most pins, the driver's on a tie
+        # The bar's driver stands in the root stack 7.7 um above the bar's
+        # row, and with one pin in each of three columns the first load's
+        # column was taken: the bar's guides then dropped on M7 at the east
+        # branch, the route ran from the driver along M6 to the east and
+        # down, and the bar changed M6 tracks by an M5 jog 2.2 um from the
+        # east branch buffer (3 shapes, the build at 34da15d). On the
+        # driver's column the drop lands on the bar's own row, which runs
+        # east and west from it.
         set counts {}
+        if {$driver_column ne ""} {
+            dict set counts $driver_column 0
+        }
         foreach cell $cells {
             dict incr counts [lindex $cell 0]
         }

@@ -11,11 +11,12 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-These notes describe the layout of the third release 1.1 build, one make
-from an empty build, on which signoff gives SIGNOFF PASS at both levels.
-The H-tree's bar leaves M6 for two short jogs at the root, so the
-project's own H-tree check fails and release 1.1 is not marked. The limits
-are listed under `Known limits`_.
+These notes describe the layout of the fourth release 1.1 build, one make
+from an empty build at 34da15d, on which signoff gives SIGNOFF PASS at both
+levels, with the release bars. Release 1.1 is marked at that commit. The
+H-tree's bar leaves M6 for one short jog, so the project's own H-tree
+check fails on it, an item left open after three cures. The limits are
+listed under `Known limits`_.
 
 
 Placement
@@ -205,7 +206,7 @@ Chains              Flops each  Where
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of the third release 1.1 build, read by
+The lengths are those of the routed layout of the fourth release 1.1 build, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -281,14 +282,14 @@ share of each side, which may come from different paths, and ``false``
 where the lane does not time the group's setup. ``make port_budgets``
 writes it and fails where a share is negative.
 
-The worst shares in the third release 1.1 build, in ps, negative where a
+The worst shares in the fourth release 1.1 build, in ps, negative where a
 side overruns its budget:
 
 .. include:: tables/port_budgets.rst
 
 Every share is positive at both corners in both modes. The results keep
-+6.8 ps on the spine's side and +5.7 ps on the lane's at SS in mode
-``func``, with a flat slack of +25.7 ps, and the scan outputs +3.8 ps on
++11.6 ps on the spine's side and +5.7 ps on the lane's at SS in mode
+``func``, with a flat slack of +29.7 ps, and the scan outputs +12.1 ps on
 the spine's side. The lane's own sign-off reads the results' side 3.9 ps
 stricter than the flat split.
 
@@ -333,11 +334,13 @@ trunk and branch buffers stand clear of the M7 supply straps, and in global
 routing only the trunk and H-tree nets are held to M6 and M7. After the
 repairs' incremental routes, a held net whose guides leave M6 and M7 away
 from its pins, or that changes M7 columns between its pins' rows, is given
-a pin stack, an M6 hop and one M7 column. In the third release 1.1 build
+a pin stack, an M6 hop and one M7 column. In the fourth release 1.1 build
 every shape of the 14 tree nets lies on M6 or M7 except the via stacks at
-their pins and two M5 jogs of 0.13 um on the bar, ``clknet_clk_delay_3``,
-where it steps around the trunk's M6 landing at the root buffer
-(``scripts/htree_layers.tcl``, 6 of 261 shapes). From global routing on,
+their pins and one M5 jog of 0.19 um on the bar, ``clknet_clk_delay_3``,
+2.2 um from the east branch buffer, where the bar's M7 drop from its
+driver, taken in the east branch's column, meets the bar's track
+(``scripts/htree_layers.tcl``, 3 of 256 shapes). Since 017407a the drop
+takes the driver's column on a tie, which is not in a release build. From global routing on,
 the held nets keep double spacing on M6 and M7, since a result net on the
 next M7 track of one branch clocked two lanes 11 ps late in the clean
 sign-off run (see the run record "Clock coupling and tap spread"). The tap
@@ -349,14 +352,15 @@ clock_check clock_table`` on the final layout, are:
 
 .. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 2.8 and 1.8 ps (limit 15). Flop skew across both
-levels: 48.1 and 29.9 ps (limit 100). Largest insertion: 448.7 ps at SS
-(limit 600). The figures are from the third release 1.1 build. The
+Tap spread at SS and FF: 3.3 and 4.3 ps (limit 15). Flop skew across both
+levels: 51.6 and 39.0 ps (limit 100). Largest insertion: 455.9 ps at SS
+(limit 600). The figures are from the fourth release 1.1 build. The
 spine's own tree sets the skew and the insertion. In that build its trim
 step added 22 ``BUFx2`` and the latency match four delay buffers on the
-H-tree. The tap spread comes from the two H-tree branches' coupling: they
-route alike, but their neighbours give them 17.2 and 15.1 fF (first
-release 1.1 run).
+H-tree. Most of the tap spread comes from the bar's route, which reaches
+the east branch first by its M7 drop there and the west branch 35 um of
+bar later; in the third build, with the bar fed at the root, it was 2.8
+and 1.8 ps.
 
 
 Known limits
@@ -366,13 +370,13 @@ Known limits
   release bars on its layout, but the lane's share of the results is 7.2 ps
   short and the spine's hold share of the index inputs 0.3 ps short. The
   first release 1.1 sign-off run failed signoff on one spine net's slew.
-  The third build, whose layout these notes describe, signs off at both
-  levels from an empty build, but the H-tree's bar has two M5 jogs (see
-  `Clock tree of the top`_).
+  The fourth build, whose layout these notes describe, signs off at both
+  levels from an empty build with the release bars, but the H-tree's bar
+  has one M5 jog (see `Clock tree of the top`_).
 - The trunk and H-tree have double spacing on M6 and M7 but no shield. A
   bound from scaled coupling capacitance (``make clock_crosstalk``) gives
-  the worst setup path -3.4 ps at SS and the worst hold path +0.2 ps at FF
-  on the third release 1.1 build.
+  the worst setup path -9.7 ps at SS and the worst hold path +1.4 ps at FF
+  on the fourth release 1.1 build.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
@@ -381,6 +385,6 @@ Known limits
   twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
-- In the top's sign-off run of the third release 1.1 build the drc deck ran on
+- In the top's sign-off run of the fourth release 1.1 build the drc deck ran on
   173 of the die's 864 windows. The antenna check is not applicable at the
   top.

@@ -669,3 +669,16 @@ release bars, and every own check passes but ``make htree_layers``: the
 bar now runs on one M6 track, but steps around the trunk's M6 landing at
 the root buffer with two M5 jogs. Release 1.1 is therefore still not
 marked.
+
+The fourth release 1.1 build (runs/release_1_1_fourth_build.rst), one make
+from an empty build at 34da15d, took in the root stack clear of the bar
+and the latency match that never leaves the lanes early. Signoff gives
+SIGNOFF PASS at both levels on it, with and without the release bars, and
+every own check passes but ``make htree_layers``: the two jogs at the root
+are gone, and one new jog lies where the bar's M7 drop, taken in the east
+branch's column, meets the bar's track. Three different cures have missed
+that check, so it stays open in ``signoff/pending`` with its figure and
+cause, and release 1.1 is marked at 34da15d. The flavour swaps after the
+top's global-route repair (87ea3fe) and the driver's column for a tied
+M7 drop (017407a) came after it and are judged on a continued build in
+the same run record.

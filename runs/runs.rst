@@ -23,6 +23,39 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - 87ea3fe from an empty build
+     - global route with 589 flavour swaps (figures from its stage report, global-route parasitics, propagated clocks); detailed route killed by the kernel for memory
+     - -6.7
+     - -8.1
+     - +32.9 / +10.7
+     - 0
+     - not routed
+     - not routed
+     - 233.23 x 356.13
+     - `Release 1.1, fourth sign-off build, from an empty build <release_1_1_fourth_build.rst>`_
+   * - ``pce_top``
+     - 34da15d from an empty build (release 1.1)
+     - routed, ECO (115 flavour swaps), GDS, views, whole sign-off run: PASS, also with the release bars; H-tree layers fail on one M5 jog (own check)
+     - +4.0
+     - 0
+     - +25.6 / +4.9
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,662 (cells after routing)
+     - 233.23 x 356.13
+     - `Release 1.1, fourth sign-off build, from an empty build <release_1_1_fourth_build.rst>`_
+   * - ``pce_lane``
+     - 34da15d from an empty build (release 1.1)
+     - routed, GDS, views, whole sign-off run: PASS, also with the release bars; equal to the third build's lane
+     - +1.8
+     - 0
+     - +29.2 / +6.6
+     - 0
+     - 0
+     - 3,682 (cells after routing)
+     - 76.95 x 114.84
+     - `Release 1.1, fourth sign-off build, from an empty build <release_1_1_fourth_build.rst>`_
+   * - ``pce_top``
      - 8c4fcdc from an empty build
      - routed, ECO (11 flavour swaps), GDS, views, whole sign-off run: PASS, also with the release bars; H-tree layers fail on two M5 jogs at the root (own check)
      - +12.4

@@ -10,20 +10,24 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-Release 1.0, marked at commit ab24067, is still the current release, and it
-is **not signed off** (see [runs/release_signoff.rst](runs/release_signoff.rst)).
-Release 1.1 is not marked yet. Its third build, one `make -j 2 signoff
-NUM_CORES=8` from a fresh clone of 8c4fcdc with an empty `build/`, took
-3 h 40 min and gave SIGNOFF PASS at both levels, and `signoff run
+Release 1.1 is marked at commit 34da15d. Its fourth build, one `make -j 2
+signoff NUM_CORES=8` from a fresh clone of 34da15d with an empty `build/`,
+took 3 h 31 min and gave SIGNOFF PASS at both levels, and `signoff run
 --release` gave SIGNOFF PASS at both levels on its databases, lock
 included (see
-[runs/release_1_1_third_build.rst](runs/release_1_1_third_build.rst)).
-One own check fails on it, so that make ends in an error: two short M5
-jogs on the H-tree's bar at the root (`make htree_layers`, see Open
-items). The check passed in the clean sign-off run and in release 1.0, and
-the release 1.1 builds' bar is a new miss, with one cure in the flow
-(8c4fcdc, 9 shapes to 6) and one tried on a scratch copy. The crosstalk
-bound is open too, and is not a gate.
+[runs/release_1_1_fourth_build.rst](runs/release_1_1_fourth_build.rst)).
+Every own check passes on it but one, the H-tree layers (`make
+htree_layers`, one M5 jog on the bar, 3 of 256 shapes), so that make ends
+in an error. Three different cures have missed it (8c4fcdc, a scratch
+trial, 34da15d), and it stays open in `signoff/pending` with its figure
+and cause (see Open items). The crosstalk bound is open too, and is not a
+gate. Release 1.0 (ab24067) is not signed off (see
+[runs/release_signoff.rst](runs/release_signoff.rst)).
+
+The commits after 34da15d are not in a release build: flavour swaps after
+the top's global-route repair (87ea3fe) and a fourth cure of the bar's
+jog in the tree guides (017407a), both judged on a continued build (see the
+run record).
 
 Release 1.1's first sign-off run, from a fresh clone of 74ecab3, failed
 signoff at the top on one net's slew (see
@@ -33,54 +37,57 @@ the top's placement repair, the results' port budgets derived from the
 first run's flat figures, and the lane's func-only false path on `scan_in`
 in the top's constraints (see
 [runs/release_1_1_second_build.rst](runs/release_1_1_second_build.rst)).
-The third build added only the H-tree branch buffers' common row.
+The third build added the H-tree branch buffers' common row
+([runs/release_1_1_third_build.rst](runs/release_1_1_third_build.rst)),
+and the fourth the root stack clear of the bar and a latency match that
+never leaves the lanes early.
 The RTL is frozen (see the implementation plan, section "RTL
 freeze"), with three changes for timing since, each named in its run
 record.
 
 ## Targets
 
-Measured figures come from the third release 1.1 build (a make from an
-empty `build/` at 8c4fcdc).
+Measured figures come from the fourth release 1.1 build (a make from an
+empty `build/` at 34da15d).
 Routed figures are signoff's, on extracted parasitics, unless the row names
 the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +12.4 ps | [third release 1.1 build](runs/release_1_1_third_build.rst) |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +31.1 / +8.4 ps | as above |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +4.0 ps | [fourth release 1.1 build](runs/release_1_1_fourth_build.rst) |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +25.6 / +4.9 ps | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, third release 1.1 build, and in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | third release 1.1 build |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,753 cells after routing | third release 1.1 build, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | third release 1.1 build |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | third release 1.1 build |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 400.6 to 448.7 / 242.9 to 272.8 ps (SS / FF), skew 48.1 / 29.9 ps, tap spread 2.8 / 1.8 ps | third release 1.1 build, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 47.0 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 6 of 261 shapes off M6 and M7 away from a pin, two M5 jogs of 0.13 um on the bar at the root: **open**; double spacing on both | `scripts/htree_layers.tcl`, third release 1.1 build, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.23%; top 5.57% | `scripts/cell_shares.tcl`, third release 1.1 build |
-| Hold buffers | under 10% of cell area | lane 3.75%; top 4.47% | `scripts/cell_shares.tcl`, third release 1.1 build |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | third release 1.1 build |
-| Flat timing | setup and hold met across both levels | `func` setup +12.4 / +199.5 ps, hold +31.1 / +8.4 ps (SS / FF); `shift` hold +33.3 / +9.1 ps | `scripts/flat_timing.tcl`, third release 1.1 build |
-| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +6.8, lane +5.7, flat +25.7 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, third release 1.1 build |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | third release 1.1 build |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, third release 1.1 build |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, third release 1.1 build, and in CI |
-| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, third release 1.1 build, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | third release 1.1 build, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); third release 1.1 build |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (29 checks each, no lock beside the clone) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, lock included, from the working copy on the build's databases); top drc on 173 of 864 windows | [third release 1.1 build](runs/release_1_1_third_build.rst) |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, fourth release 1.1 build, and in CI |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | fourth release 1.1 build |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,825 cells after routing | fourth release 1.1 build, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | fourth release 1.1 build |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | fourth release 1.1 build |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 404.3 to 455.9 / 246.0 to 285.0 ps (SS / FF), skew 51.6 / 39.0 ps, tap spread 3.3 / 4.3 ps | fourth release 1.1 build, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 46.8 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 3 of 256 shapes off M6 and M7 away from a pin, one M5 jog of 0.19 um on the bar 2.2 um from the east branch buffer: **open**; double spacing on both | `scripts/htree_layers.tcl`, fourth release 1.1 build, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.23%; top 6.37% | `scripts/cell_shares.tcl`, fourth release 1.1 build |
+| Hold buffers | under 10% of cell area | lane 3.75%; top 4.54% | `scripts/cell_shares.tcl`, fourth release 1.1 build |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | fourth release 1.1 build |
+| Flat timing | setup and hold met across both levels | `func` setup +4.0 / +194.2 ps, hold +25.6 / +4.9 ps (SS / FF); `shift` hold +27.6 / +4.9 ps | `scripts/flat_timing.tcl`, fourth release 1.1 build |
+| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +11.6, lane +5.7, flat +29.7 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, fourth release 1.1 build |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | fourth release 1.1 build |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, fourth release 1.1 build |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, fourth release 1.1 build, and in CI |
+| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, fourth release 1.1 build, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | fourth release 1.1 build, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); fourth release 1.1 build |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (29 checks each, no lock beside the clone) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, lock included, from a working copy at 34da15d on the build's databases); top drc on 173 of 864 windows | [fourth release 1.1 build](runs/release_1_1_fourth_build.rst) |
 
 ## Closed and open
 
-Closed on the third release 1.1 build, a make from an empty `build/`: both levels' whole sign-off runs
-(SIGNOFF PASS), the function checks at both levels (design, bench,
-coverage, mutants), throughput, latency, reset, the outlines and sizes,
-cell shares, the clock tree across both levels (insertion, skew, tap
-spread, slew at every tree pin), scan shift, the floorplan, the abstract
-placed twice, the lane's port budgets, and flat setup and hold in both
-modes. Open: two M5 jogs on the H-tree's bar, the crosstalk bound, and the
-other items below.
+Closed on the fourth release 1.1 build, a make from an empty `build/`:
+both levels' whole sign-off runs (SIGNOFF PASS, with the release bars),
+the function checks at both levels (design, bench, coverage, mutants),
+throughput, latency, reset, the outlines and sizes, cell shares, the clock
+tree across both levels (insertion, skew, tap spread, slew at every tree
+pin), scan shift, the floorplan, the abstract placed twice, the lane's
+port budgets, and flat setup and hold in both modes. Open: one M5 jog on
+the H-tree's bar, the crosstalk bound, and the other items below.
 
 ## Estimates
 
@@ -149,8 +156,9 @@ in `build/signoff_LEVEL.log` and the own checks in `build/own_checks.log`.
 From an empty `build/` it took 3 hours at 8 threads in the clean sign-off
 run, 4.5 hours in the release 1.0 sign-off run with other runs beside it,
 about 5.2 hours in the first release 1.1 sign-off run, whose ECO stage
-routed the whole top again (70 minutes), and 3 h 40 min in the third
-release 1.1 build, with its ECO stage on the swap branch.
+routed the whole top again (70 minutes), 3 h 40 min in the third
+release 1.1 build and 3 h 31 min in the fourth, each with its ECO stage
+on the swap branch.
 Give `make` the same `NUM_CORES` as the build it continues: the stage
 stamps hold the thread count, so another count rebuilds from synthesis.
 
@@ -175,23 +183,32 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- **H-tree layers** (third release 1.1 build). The bar of the H-tree,
-  `clknet_clk_delay_3`, runs on one M6 track between the two branch
-  buffers, which stand in one row since 8c4fcdc (the second build had three
-  M5 jogs, 9 of 266 shapes). At the root it steps up one track for 1.15 um
-  with two M5 jogs, where the trunk lands on M6 at the root buffer's input
-  on the track below. So `scripts/htree_layers.tcl` counts 6 of 261 shapes
-  off M6 and M7 away from a pin and `make own_checks` fails on it. Moving
-  the bar to the next gap between strap pairs below the root, tried on a
-  scratch copy, cleared its guides but made the latency match stop one
-  delay buffer early, so it is not in the flow. The flow now stacks the
-  root's buffers at least three rows clear of the bar's row, and a build
-  from an empty `build/` with it has not yet been recorded.
-- **Crosstalk bound** (`make clock_crosstalk`, third release 1.1 build):
-  setup -3.4 ps at SS on a distributor path, hold +15.7 / +0.2 ps at SS /
-  FF, tap spread 3.6 / 2.0 ps. It scales the clock nets' coupling by 0 and
+- **H-tree layers** (fourth release 1.1 build, 3 of 256 shapes). The
+  bar of the H-tree, `clknet_clk_delay_3`, runs on M6 between the two
+  branch buffers, which stand in one row since 8c4fcdc, but changes tracks
+  by one M5 jog of 0.19 um, 2.2 um from the east branch buffer, so
+  `scripts/htree_layers.tcl` fails and `make own_checks` with it. Cause:
+  the bar's driver stands at the top of the root stack, 7.7 um above the
+  bar, and the guide step gave the net's M7 drop the east branch's column,
+  the first of three columns with one pin each; the route ran along M6 to
+  the east, down, and stepped onto the bar's track. Three cures have
+  missed: the branch buffers' common row (8c4fcdc; 9 shapes to 6), the bar
+  in the strap gap below the root (a scratch trial, not taken: it moved
+  the latency match by a buffer), and the root stack clear of the bar
+  (34da15d; the two jogs at the root gone, this jog new). A fourth,
+  017407a, gives the drop the driver's column on a tie; it is judged in
+  the run record on a continued build, not on a release build.
+- **Crosstalk bound** (`make clock_crosstalk`, fourth release 1.1 build):
+  setup -9.7 ps at SS on the `idx_ready` path, hold +5.6 / +1.4 ps at SS /
+  FF, tap spread 5.0 / 4.8 ps. It scales the clock nets' coupling by 0 and
   2 where switching windows overlap. No signal-integrity tool is installed,
   and the trunk and H-tree have double spacing but no shield.
+- **Thin top margins.** The release build's top setup is +4.0 ps and its
+  FF hold +4.9 ps (+12.4 and +8.4 in the third build). The global-route
+  repair stopped 14.1 ps short at `idx_ready` on this tree, where it had
+  ended 8.9 ps over on the third build's, and the ECO stage's swaps
+  closed it. Flavour swaps after that repair (87ea3fe) are in the flow but
+  not in a release build.
 - **ECO reroute branch.** It ran at the top in the first release 1.1
   sign-off run (0 DRC violations after 58 min of detailed route), and in a
   scratch trial on the release 1.0 layout with a raised hold uncertainty,
@@ -199,13 +216,6 @@ are in [runs/mutants.rst](runs/mutants.rst).
   buffer broke setup (runs/top_eco_reroute.rst). In the first sign-off run it
   repaired slew on wire-load models (EST-0027). The changes found there are
   not in the flow.
-- The latency match stopped on a threshold of half a delay buffer, and the
-  tree's geometry crossed it: with three buffers the lanes' middle was
-  8.3 ps early in the third build, just over the 8.1 ps that stopped it,
-  7.1 ps early in the scratch trial above and 7.6 ps early with the root
-  stack moved, both of which stopped there. The flow now adds buffers
-  until the lanes' middle is at or after the spine's, by less than one
-  buffer.
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.

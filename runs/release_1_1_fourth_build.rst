@@ -152,8 +152,15 @@ The bar now runs on one M6 track, y = 122.192 um, from x = 81.276 to
 151.164 um, fed by an M7 drop in the spine's column from the driver at
 y = 130.064 um. After routing, with the flavour swaps at global route,
 setup read +1.3 ps and FF hold +4.2 ps on the ECO stage's routed
-parasitics, so the ECO stage changed nothing. This build's sign-off run and
-own checks were still running when this record was written.
+parasitics, so the ECO stage changed nothing. The make ended without error
+(2 h 37 min): SIGNOFF PASS at both levels (top setup +1.3 ps, hold
++4.2 ps at FF, 29 checks, no lock beside the copy) and every own check
+passing, the H-tree layers included. Flat setup +0.9 / +187.9 ps and hold
++25.3 / +4.2 ps (SS / FF); insertion 403.4 to 451.8 ps at SS, flop skew
+48.4 / 30.1 ps, tap spread 3.8 / 2.5 ps; SLVT share 7.11%, hold buffers
+4.56%. Its setup margin is thinner than the release build's, and neither
+``--release`` nor the crosstalk bound was run on it. A make from an empty
+``build/`` at 017407a or later has not been run.
 
 
 Release bars

@@ -196,8 +196,10 @@ are in [runs/mutants.rst](runs/mutants.rst).
   in the strap gap below the root (a scratch trial, not taken: it moved
   the latency match by a buffer), and the root stack clear of the bar
   (34da15d; the two jogs at the root gone, this jog new). A fourth,
-  017407a, gives the drop the driver's column on a tie; it is judged in
-  the run record on a continued build, not on a release build.
+  017407a, gives the drop the driver's column on a tie: on a build
+  continued at 017407a from global routing the bar runs on one M6 track,
+  `make htree_layers` passes and the make ends without error, but with top
+  setup +1.3 ps; it is not a release build (see the run record).
 - **Crosstalk bound** (`make clock_crosstalk`, fourth release 1.1 build):
   setup -9.7 ps at SS on the `idx_ready` path, hold +5.6 / +1.4 ps at SS /
   FF, tap spread 5.0 / 4.8 ps. It scales the clock nets' coupling by 0 and

@@ -105,8 +105,8 @@ First review
      - medium
      - Split 0.5% in the lane and 2.5% at the top. Bump pitch derived from the
        power estimate.
-     - The ir check of each level in "Release 1.1, third sign-off build,
-       from an empty build" (flow at 8c4fcdc): lane 0.45% on VDD and 0.39% on VSS, top 1.22% on
+     - The ir check of each level in "Release 1.1, fourth sign-off build,
+       from an empty build" (flow at 34da15d, equal to the third build's): lane 0.45% on VDD and 0.39% on VSS, top 1.22% on
        VDD and 1.10% on VSS, as in "Release sign-off run" (flow at 1bd93fb),
        after the causes in the run record "Top IR drop" were fixed.
    * - R12

@@ -138,10 +138,10 @@ Second review
      - No restart loses vertices. Accepted pairs are limited to 8 beyond
        the highest corner up to the oldest waiting triangle, and a triangle
        is tested only within 55 pairs of the highest corner so far, so no
-       accepted pair can reach a slot that is still to be read. The macro
-       model fails on a read and a write of one word at one edge.
+       accepted pair can reach a slot that is still to be read. The
+       position cache fails on a read and a write of one word at one edge.
      - Run ``window``: a pair after a gap that maps onto a slot being read.
-       The macro model's assertion in every run.
+       The position cache's assertion in every run.
    * - S2
      - Whether a triangle is culled depends on the relative timing of the
        index and vertex ports, so no untimed model can predict the output.
@@ -193,7 +193,7 @@ Found in design
        needs no position, and its read can meet a write of the same word.
      - medium
      - Degenerate triangles are sent with no cache read and culled first.
-     - Run ``cull`` with degenerate triangles, and the macro model's
+     - Run ``cull`` with degenerate triangles, and the position cache's
        assertion.
    * - D3
      - A beat whose pair index goes backwards would rewrite slots of

@@ -142,4 +142,22 @@ module pce_position_cache (
     end
   end
 
+  // A register file's read of the word written at the same edge has no
+  // defined result, so a read never meets a write of its word. The check
+  // is armed at the edge after the first one that sees rst_n low, by a
+  // flag that only simulation keeps, as in pce_tri_queue.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    assert (rst_n) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (!(((write_even && read_even[0]) || (write_odd && read_odd[0])) && write_addr == read_slot0[6:1]))
+        else $error("pce_position_cache: read and write of word %0d at one edge, corner 0", write_addr);
+      assert (!(((write_even && read_even[1]) || (write_odd && read_odd[1])) && write_addr == read_slot1[6:1]))
+        else $error("pce_position_cache: read and write of word %0d at one edge, corner 1", write_addr);
+      assert (!(((write_even && read_even[2]) || (write_odd && read_odd[2])) && write_addr == read_slot2[6:1]))
+        else $error("pce_position_cache: read and write of word %0d at one edge, corner 2", write_addr);
+    end
+  end
+
 endmodule

@@ -87,4 +87,22 @@ module pce_tri_queue #(
     end
   end
 
+  // The spine's queue credits rule out a push into a full queue, and the
+  // lane pops only what the queue holds. A simulation from random state
+  // drives the queue at random until its reset arrives, so the checks are
+  // armed at the edge after the first one that sees rst_n low, and stay
+  // armed. The flag is set in an assertion's action, which synthesis drops
+  // with the assertions, so the netlist holds no register for it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    assert (rst_n) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (!(push && full))
+        else $error("pce_tri_queue: push into a full queue");
+      assert (!(pop && empty))
+        else $error("pce_tri_queue: pop from an empty queue");
+    end
+  end
+
 endmodule

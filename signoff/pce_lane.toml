@@ -40,7 +40,7 @@ load_ff = 10
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.016, 0.729]
+output_ns = [-0.016, 0.753]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

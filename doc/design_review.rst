@@ -60,8 +60,9 @@ First review
    * - R5
      - A queue depth below the credit loop starves a lane.
      - medium
-     - Both credit loops are counted in the implementation plan. Queue depth
-       and result FIFO depth cover them.
+     - The queue's credit loop is counted in the interface specification
+       and the result FIFO's in the implementation plan. Queue depth and
+       result FIFO depth cover them.
      - Run ``workload`` at the chosen depth.
    * - R6
      - With no triangle waiting, the vertex port runs past triangles still to

@@ -12,6 +12,8 @@ gives the microarchitecture, floorplan and clocking.
 
 Every time is in cycles of ``clk``. A transfer on a valid/ready port takes
 place at a rising edge of ``clk`` at which both valid and ready are high.
+A source may lower valid, or change its beat, at any edge that does not
+take it.
 
 
 Ports of pce_top
@@ -164,7 +166,9 @@ draw.
 
 The index side runs at most one draw ahead of the vertex side. The opening
 of a draw is therefore held (``idx_ready`` low) while the vertex stream of
-the draw before it has not yet started. A packet that closes an open draw
+the draw before it has not yet started. A stream has started once its first
+beat has passed the rules of `Vertex beats`_, which can be later than the
+edge at which the port takes it. A packet that closes an open draw
 closes it at once, and only the opening waits, so that the closed draw's
 stream is released.
 
@@ -308,8 +312,9 @@ Word    Value
 ======  ==============================================================
 
 The record is written with a full strobe, after every index line of its draw
-has its write response. ``done_valid`` then follows its own response, and
-``done_error`` reports an error on the index lines or on the record.
+has its write response. ``done_valid`` is high in the cycle after the edge
+that takes the record's response, and ``done_error`` reports an error on the
+index lines or on the record.
 
 AXI transfers
 ~~~~~~~~~~~~~
@@ -320,8 +325,9 @@ is a burst of its own. How lines are grouped into bursts is free within
 these rules. W beats follow the order of their bursts, and a W beat may be
 offered before its burst's AW transfer. Writes of the next draw may be
 issued before the record of the one before (the order between them is
-free), but every draw's record follows all of its own index lines. Draws
-complete, and ``done_valid`` pulses, in draw order.
+free), but every draw's record follows all of its own index lines. Every
+index line of a draw is issued after every index line of the draw before.
+Draws complete, and ``done_valid`` pulses, in draw order.
 
 A response with ``axi_bid`` other than 0 is taken as an error response.
 
@@ -392,7 +398,8 @@ left reset, ``idx_ready``, ``vtx_ready``, ``axi_awvalid``, ``axi_wvalid``,
 after ``rst_n`` rises. After reset no draw is open, the next index beat
 must be a configuration packet (beats before it are dropped and counted),
 and the next vertex beat starts the first draw's stream. Lines held in the
-staging buffer and transfers in flight are lost.
+staging buffer and transfers in flight are lost, and so is the count of
+indices dropped while no draw was open.
 
 
 Ports of pce_lane
@@ -436,8 +443,21 @@ Port                   Dir    Width  Description
 ``scan_out``           out    4      Chain outputs.
 =====================  =====  =====  ==========================================
 
+``rst_n`` is low for at least 8 cycles. The lane's reset ends one edge after
+``rst_n`` rises, so nothing is sent to it (triangle, vertex write or result
+credit) at the first edge at which ``rst_n`` is high. From the second edge
+at which ``rst_n`` is low, ``res_valid`` and ``tri_credit`` are low. After
+reset the spine holds ``TRI_QUEUE_DEPTH`` queue credits for the lane and the
+lane holds ``RESULT_CREDITS`` (12) result credits. Neither is announced.
+
 A triangle is sent only while the spine holds a queue credit for the lane,
-and a result only while the lane holds a result credit. A vertex write and a
-triangle sent in the same cycle meet the cache at the same edge, so the
-spine never sends a triangle that reads a vertex written in that cycle.
-Results leave in the order in which triangles came in.
+and a result only while the lane holds a result credit. A token takes a
+queue credit and a queue entry as a triangle does, and its result a result
+credit. ``TRI_QUEUE_DEPTH`` (4 to 16, 12 in ``pce_top``) sets a lane's queue
+and the spine's queue credits for it. A credit returns 8 cycles after it is
+spent, so the peak rate needs a depth of at least 8. Below that a lane takes
+depth / 8 triangles a cycle.
+
+A vertex write and a triangle sent in the same cycle meet the cache at the
+same edge, so the spine never sends a triangle that reads a vertex written
+in that cycle. Results leave in the order in which triangles came in.

@@ -17,9 +17,9 @@ Depth  Cells (Yosys)     Logic cells
 =====  ================  =============
 
 Depth 12 gives 20,693 cells, 307 under the plan, and depth 13 would be
-about 700 cells over it. Depth 12 also covers the queue's credit loop of 7
-or 8 cycles (derived in the implementation plan), so the lane keeps one
-triangle a cycle: the testbench's workload run measures 4.00 triangles a
-cycle over four lanes. The counts at depths 4 and 16 were taken with an
+about 700 cells over it. Depth 12 also covers the queue's credit loop of 8
+cycles (interface specification, section "Ports of pce_lane"), so the lane
+keeps one triangle a cycle: the testbench's workload run measures 4.00
+triangles a cycle over four lanes. The counts at depths 4 and 16 were taken with an
 earlier version of the synthesis script, and the logic-cell split was not
 kept for them.

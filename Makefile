@@ -274,13 +274,14 @@ ci:
 	$(call ci_step,top_function,$(SIGNOFF) signoff/pce_top.toml --only $(FUNCTION_CHECKS) --out $(CI)/top_function)
 	$(call ci_step,latency,tests/latency/run.sh $(CI)/latency)
 	$(call ci_step,reset,tests/reset/run.sh $(CI)/reset)
+	$(call ci_step,assertions,tests/assertions/run.sh $(CI)/assertions)
 	$(call ci_step,lane_place,$(MAKE) --no-print-directory DESIGN=pce_lane place)
 	$(call ci_step,lane_early,$(SIGNOFF) signoff/pce_lane.toml --early $(LANE)/7_place.odb --out $(CI)/lane_early)
 	$(call ci_step,floorplan,$(MAKE) --no-print-directory check)
 	$(call ci_step,top_synth,$(MAKE) --no-print-directory DESIGN=pce_top synth)
 	$(call ci_step,top_early,$(SIGNOFF) signoff/pce_top.toml --early build/pce_top/1_synth.v -D lane_views=$(LANE_VIEWS) --out $(CI)/top_early)
 	@cat $(CI)/steps.txt
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # the project's own sign-off scripts on the final layouts, one sta session
 # a mode and corner; every session runs even where one fails
@@ -291,7 +292,7 @@ session_env = SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, 
 TOP_REPORTS := build/pce_top/reports
 
 own_checks:
-	$(MAKE) -k check cell_shares flat_timing port_budgets clock_check lane_clock_check htree_layers place_twice scan_shift reset_sim latency; status=$$?; \
+	$(MAKE) -k check cell_shares flat_timing port_budgets clock_check lane_clock_check htree_layers place_twice scan_shift reset_sim latency assertions; status=$$?; \
 		$(MAKE) clock_table port_budget_table clock_picture && exit $$status
 
 # the top's abstract placed twice as a hard macro in a scratch block
@@ -308,8 +309,9 @@ clock_picture:
 	klayout -zz -rd shapes=$(TOP_REPORTS)/clock_nets.txt -rd image=build/pce_top/pce_top_clock_nets.png -r scripts/clock_picture.py
 
 # scan shift through every chain of both levels' final netlists, the
-# four-state reset simulation of the RTL, and the latency check
-.PHONY: scan_shift reset_sim latency
+# four-state reset simulation of the RTL, the latency check, and the lane's
+# queue and credit assertions from random start and on broken rules
+.PHONY: scan_shift reset_sim latency assertions
 scan_shift:
 	tests/scan/run.sh pce_lane build/scan/pce_lane
 	tests/scan/run.sh pce_top build/scan/pce_top
@@ -319,6 +321,9 @@ reset_sim:
 
 latency:
 	tests/latency/run.sh build/latency
+
+assertions:
+	tests/assertions/run.sh build/assertions
 
 cell_shares:
 	env LEVEL=pce_lane $(OPENROAD) scripts/cell_shares.tcl

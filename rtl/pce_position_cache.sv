@@ -144,12 +144,19 @@ module pce_position_cache (
 
   // A register file's read of the word written at the same edge has no
   // defined result, so a read never meets a write of its word. The check
-  // is armed at the edge after the first one that sees rst_n low, by a
-  // flag that only simulation keeps, as in pce_tri_queue.
+  // is armed as in pce_tri_queue, once rst_n has been low for 8 edges in a
+  // row.
+  int unsigned reset_edges = 0;
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    assert (rst_n) else reset_seen <= 1'b1;
+    assert (rst_n) reset_edges <= 0;
+    else begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end
     if (reset_seen) begin
       assert (!(((write_even && read_even[0]) || (write_odd && read_odd[0])) && write_addr == read_slot0[6:1]))
         else $error("pce_position_cache: read and write of word %0d at one edge, corner 0", write_addr);

@@ -89,14 +89,23 @@ module pce_tri_queue #(
 
   // The spine's queue credits rule out a push into a full queue, and the
   // lane pops only what the queue holds. A simulation from random state
-  // drives the queue at random until its reset arrives, so the checks are
-  // armed at the edge after the first one that sees rst_n low, and stay
-  // armed. The flag is set in an assertion's action, which synthesis drops
-  // with the assertions, so the netlist holds no register for it.
+  // drives the queue at random until its reset arrives, and its reset
+  // registers can start low for a few edges, so the checks are armed once
+  // rst_n has been low for 8 edges in a row (the shortest reset), and stay
+  // armed. The count and flag live in an assertion's actions, which
+  // synthesis drops with the assertions, so the netlist holds no register
+  // for them.
+  int unsigned reset_edges = 0;
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    assert (rst_n) else reset_seen <= 1'b1;
+    assert (rst_n) reset_edges <= 0;
+    else begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end
     if (reset_seen) begin
       assert (!(push && full))
         else $error("pce_tri_queue: push into a full queue");

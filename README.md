@@ -109,6 +109,7 @@ levels' netlists and parasitics, but still the macros' typical views.
 | `tests/latency/` | the latency check, a directed simulation that watches the staging writes |
 | `tests/scan/` | scan-shift simulation of a level's final netlist |
 | `tests/reset/` | four-state reset simulation of the RTL |
+| `tests/assertions/` | the lane's queue, credit and register-file assertions, from random start at queue depths 4 to 16 and on broken rules |
 | `model/` | reference model (Python) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage; `flow/pce_top/cts.tcl` builds the top's trunk and H-tree |
@@ -129,7 +130,7 @@ KLayout, Python 3 and GNU make, with OpenROAD-flow-scripts' asap7 platform in
 
     make DESIGN=pce_lane final views   # lane: synthesis to GDS, hand-off views
     make DESIGN=pce_top final views    # top on the lane's views, to GDS
-    make own_checks                    # floorplan, cell shares, flat timing, clock tree, H-tree, scan, reset, latency
+    make own_checks                    # floorplan, cell shares, flat timing, clock tree, H-tree, scan, reset, latency, assertions
     make port_budgets port_budget_table  # the lane's port budgets against flat timing, and their table
     make clock_crosstalk               # bound of clock-net coupling on taps, setup and hold (not in own_checks)
     make lane_views                    # refresh the committed views of the lane
@@ -170,7 +171,8 @@ The test command, which CI runs:
 
 It runs the model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the latency check, the
-four-state reset simulation, the lane through global and detailed placement
+four-state reset simulation, the lane's assertions (`tests/assertions/run.sh`),
+the lane through global and detailed placement
 with the floorplan check, and `signoff run --early` on the lane's globally
 placed database and on the top's synthesised netlist. The top's early check
 reads the lane's committed views (`-D lane_views=views/pce_lane`), so CI

@@ -106,10 +106,11 @@ First review
      - medium
      - Split 0.5% in the lane and 2.5% at the top. Bump pitch derived from the
        power estimate.
-     - The ir check of each level in "Release 1.1, fourth sign-off build,
-       from an empty build" (flow at 34da15d, equal to the third build's): lane 0.45% on VDD and 0.39% on VSS, top 1.22% on
-       VDD and 1.10% on VSS, as in "Release sign-off run" (flow at 1bd93fb),
-       after the causes in the run record "Top IR drop" were fixed.
+     - The ir check of each level in "Fifth build, from an empty build"
+       (equal to the third and fourth builds'): lane 0.45% on VDD and 0.39%
+       on VSS, top 1.22% on VDD and 1.10% on VSS, as in "Release sign-off
+       run" (flow at 1bd93fb), after the causes in the run record "Top IR
+       drop" were fixed.
    * - R12
      - A one-bit draw tag aliases when an empty draw lets the index side run
        two draws ahead.

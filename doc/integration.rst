@@ -11,12 +11,11 @@ order of transfers are given in the Pignut-PCE interface specification,
 sections "Ports of pce_top", "Reset" and "Where requests meet", and are not
 repeated here.
 
-These notes describe the layout of the fourth release 1.1 build, one make
-from an empty build at 34da15d, on which signoff gives SIGNOFF PASS at both
-levels, with the release bars. Release 1.1 is marked at that commit. The
-H-tree's bar leaves M6 for one short jog, so the project's own H-tree
-check fails on it, an item left open after three cures. The limits are
-listed under `Known limits`_.
+These notes describe the layout of the fifth build, one make from an empty
+build at daf1217, moved to bb42986 while it ran (the two commits give the
+same netlists), on which signoff gives SIGNOFF PASS at both levels, with
+the release bars, and every own check of the project passes. The limits
+are listed under `Known limits`_.
 
 
 Placement
@@ -206,7 +205,7 @@ Chains              Flops each  Where
 6 + 4k, 7 + 4k      1,117       lane ``k``
 ==================  ==========  =====================
 
-The lengths are those of the routed layout of the fourth release 1.1 build, read by
+The lengths are those of the routed layout of the fifth build, read by
 ``tests/scan/run.sh``, which flushed every chain of the final netlist of both
 levels and passed. Clock gates take ``scan_en`` on their test enable, so
 every flop shifts.
@@ -282,15 +281,15 @@ share of each side, which may come from different paths, and ``false``
 where the lane does not time the group's setup. ``make port_budgets``
 writes it and fails where a share is negative.
 
-The worst shares in the fourth release 1.1 build, in ps, negative where a
+The worst shares in the fifth build, in ps, negative where a
 side overruns its budget:
 
 .. include:: tables/port_budgets.rst
 
 Every share is positive at both corners in both modes. The results keep
-+11.6 ps on the spine's side and +5.7 ps on the lane's at SS in mode
-``func``, with a flat slack of +29.7 ps, and the scan outputs +12.1 ps on
-the spine's side. The lane's own sign-off reads the results' side 3.9 ps
++44.2 ps on the spine's side and +6.0 ps on the lane's at SS in mode
+``func``, with a flat slack of +61.7 ps, and the scan outputs +17.4 ps on
+the spine's side. The lane's own sign-off reads the results' side 4.2 ps
 stricter than the flat split.
 
 
@@ -334,13 +333,11 @@ trunk and branch buffers stand clear of the M7 supply straps, and in global
 routing only the trunk and H-tree nets are held to M6 and M7. After the
 repairs' incremental routes, a held net whose guides leave M6 and M7 away
 from its pins, or that changes M7 columns between its pins' rows, is given
-a pin stack, an M6 hop and one M7 column. In the fourth release 1.1 build
-every shape of the 14 tree nets lies on M6 or M7 except the via stacks at
-their pins and one M5 jog of 0.19 um on the bar, ``clknet_clk_delay_3``,
-2.2 um from the east branch buffer, where the bar's M7 drop from its
-driver, taken in the east branch's column, meets the bar's track
-(``scripts/htree_layers.tcl``, 3 of 256 shapes). Since 017407a the drop
-takes the driver's column on a tie, which is not in a release build. From global routing on,
+a pin stack, an M6 hop and one M7 column, the driver's column on a tie. In
+the fifth build every shape of the 14 tree nets lies on M6 or M7 except
+the via stacks at their pins (``scripts/htree_layers.tcl``, 254 shapes),
+and the bar, ``clknet_clk_delay_3``, runs on one M6 track, fed by an M7
+drop in the spine's column from its driver above. From global routing on,
 the held nets keep double spacing on M6 and M7, since a result net on the
 next M7 track of one branch clocked two lanes 11 ps late in the clean
 sign-off run (see the run record "Clock coupling and tap spread"). The tap
@@ -352,15 +349,11 @@ clock_check clock_table`` on the final layout, are:
 
 .. include:: tables/clock_table.rst
 
-Tap spread at SS and FF: 3.3 and 4.3 ps (limit 15). Flop skew across both
-levels: 51.6 and 39.0 ps (limit 100). Largest insertion: 455.9 ps at SS
-(limit 600). The figures are from the fourth release 1.1 build. The
-spine's own tree sets the skew and the insertion. In that build its trim
-step added 22 ``BUFx2`` and the latency match four delay buffers on the
-H-tree. Most of the tap spread comes from the bar's route, which reaches
-the east branch first by its M7 drop there and the west branch 35 um of
-bar later; in the third build, with the bar fed at the root, it was 2.8
-and 1.8 ps.
+Tap spread at SS and FF: 3.8 and 2.5 ps (limit 15). Flop skew across both
+levels: 48.4 and 30.1 ps (limit 100). Largest insertion: 451.8 ps at SS
+(limit 600). The figures are from the fifth build. The spine's own tree
+sets the skew and the insertion. In that build its trim step added 22
+``BUFx2`` and the latency match four delay buffers on the H-tree.
 
 
 Known limits
@@ -370,13 +363,13 @@ Known limits
   release bars on its layout, but the lane's share of the results is 7.2 ps
   short and the spine's hold share of the index inputs 0.3 ps short. The
   first release 1.1 sign-off run failed signoff on one spine net's slew.
-  The fourth build, whose layout these notes describe, signs off at both
-  levels from an empty build with the release bars, but the H-tree's bar
-  has one M5 jog (see `Clock tree of the top`_).
+  Release 1.1's fourth build signs off at both levels with the release
+  bars, but its H-tree's bar has one M5 jog. The fifth build, whose
+  layout these notes describe, passes every check.
 - The trunk and H-tree have double spacing on M6 and M7 but no shield. A
   bound from scaled coupling capacitance (``make clock_crosstalk``) gives
-  the worst setup path -9.7 ps at SS and the worst hold path +1.4 ps at FF
-  on the fourth release 1.1 build.
+  the worst setup path -12.0 ps at SS and the worst hold path +0.7 ps at FF
+  on the fifth build.
 - The Liberty views have no supply pins, and the LEF declares no symmetry.
 - The staging RAMs and the lanes' register files have typical views only,
   so every figure that rests on them is an estimate, timed with a 10%
@@ -385,6 +378,6 @@ Known limits
   twice in a scratch block by ``scripts/place_twice.tcl`` (pins, edges,
   M9 bump ports, overlap). No GPU-level routing, timing or DRC has been
   run with it.
-- In the top's sign-off run of the fourth release 1.1 build the drc deck ran on
-  173 of the die's 864 windows. The antenna check is not applicable at the
+- In the top's sign-off run of the fifth build the drc deck ran on 173 of
+  the die's 864 windows. The antenna check is not applicable at the
   top.

@@ -682,3 +682,10 @@ cause, and release 1.1 is marked at 34da15d. The flavour swaps after the
 top's global-route repair (87ea3fe) and the driver's column for a tied
 M7 drop (017407a) came after it and are judged on a continued build in
 the same run record.
+
+The fifth build (runs/fifth_build.rst), one make from an empty build at
+daf1217, took in both. The lane's assertions were restored while it ran,
+with the same netlists at both levels. Signoff gives SIGNOFF PASS at both
+levels on it, with and without the release bars, and every own check
+passes, ``make htree_layers`` included. The top's setup margin is +1.3 ps
+at SS.

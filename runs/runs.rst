@@ -23,6 +23,28 @@ at SS and FF.
      - Die (um)
      - Record
    * - ``pce_top``
+     - daf1217 from an empty build, moved to bb42986 (same netlists)
+     - routed, ECO (nothing to repair), GDS, views, whole sign-off run: PASS, also with the release bars; every own check passes
+     - +1.3
+     - 0
+     - +25.3 / +4.2
+     - 0
+     - 0 (flow); drc PASS on 173 of 864 windows
+     - 9,664 (cells after routing)
+     - 233.23 x 356.13
+     - `Fifth build, from an empty build <fifth_build.rst>`_
+   * - ``pce_lane``
+     - daf1217 from an empty build, moved to bb42986 (same netlists)
+     - routed, GDS, views, whole sign-off run: PASS, also with the release bars; equal to the fourth release 1.1 build's lane
+     - +1.8
+     - 0
+     - +29.2 / +6.6
+     - 0
+     - 0
+     - 3,682 (cells after routing)
+     - 76.95 x 114.84
+     - `Fifth build, from an empty build <fifth_build.rst>`_
+   * - ``pce_top``
      - 87ea3fe from an empty build
      - global route with 589 flavour swaps (figures from its stage report, global-route parasitics, propagated clocks); detailed route killed by the kernel for memory
      - -6.7

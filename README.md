@@ -10,24 +10,24 @@ placements of the hardened lane `pce_lane`.
 
 <img src="runs/pce_top_routed.png" alt="pce_top routed, four lanes beside the spine and the staging strip north" width="240">
 
-Release 1.1 is marked at commit 34da15d. Its fourth build, one `make -j 2
-signoff NUM_CORES=8` from a fresh clone of 34da15d with an empty `build/`,
-took 3 h 31 min and gave SIGNOFF PASS at both levels, and `signoff run
---release` gave SIGNOFF PASS at both levels on its databases, lock
-included (see
-[runs/release_1_1_fourth_build.rst](runs/release_1_1_fourth_build.rst)).
-Every own check passes on it but one, the H-tree layers (`make
-htree_layers`, one M5 jog on the bar, 3 of 256 shapes), so that make ends
-in an error. Three different cures have missed it (8c4fcdc, a scratch
-trial, 34da15d), and it stays open in `signoff/pending` with its figure
-and cause (see Open items). The crosstalk bound is open too, and is not a
-gate. Release 1.0 (ab24067) is not signed off (see
-[runs/release_signoff.rst](runs/release_signoff.rst)).
+The design as it stands was built by one `make -j 2 signoff NUM_CORES=8`
+from an empty `build/`, started at daf1217 and moved to bb42986 while it
+ran (3 h 27 min). The make ended without error: SIGNOFF PASS at both
+levels and every own check passing, the H-tree layers included, and
+`signoff run --release` on its databases at bb42986, lock included, gave
+SIGNOFF PASS at both levels (see [runs/fifth_build.rst](runs/fifth_build.rst)). The
+commits after daf1217 change no netlist: the lane's restored assertions
+keep their arming flag in the assertions' actions, which synthesis drops,
+and both levels' synthesised netlists are byte-identical to daf1217's. The
+crosstalk bound stays open (see Open items) and is not a gate.
 
-The commits after 34da15d are not in a release build: flavour swaps after
-the top's global-route repair (87ea3fe) and a fourth cure of the bar's
-jog in the tree guides (017407a), both judged on a continued build (see the
-run record).
+Release 1.1 is marked at 34da15d. Its fourth build gave SIGNOFF PASS at
+both levels, also with the release bars, but failed the H-tree layers on
+one M5 jog (see
+[runs/release_1_1_fourth_build.rst](runs/release_1_1_fourth_build.rst)),
+which the tree guides' driver column on a tie (017407a) cured. Release 1.0
+(ab24067) is not signed off (see
+[runs/release_signoff.rst](runs/release_signoff.rst)).
 
 Release 1.1's first sign-off run, from a fresh clone of 74ecab3, failed
 signoff at the top on one net's slew (see
@@ -40,54 +40,55 @@ in the top's constraints (see
 The third build added the H-tree branch buffers' common row
 ([runs/release_1_1_third_build.rst](runs/release_1_1_third_build.rst)),
 and the fourth the root stack clear of the bar and a latency match that
-never leaves the lanes early.
+never leaves the lanes early. The fifth took in the flavour swaps after the
+top's global-route repair (87ea3fe) and the tree guides' tie rule.
 The RTL is frozen (see the implementation plan, section "RTL
 freeze"), with three changes for timing since, each named in its run
-record.
+record, and the lane's assertions, which change no netlist.
 
 ## Targets
 
-Measured figures come from the fourth release 1.1 build (a make from an
-empty `build/` at 34da15d).
+Measured figures come from the fifth build (a make from an empty `build/`
+at daf1217, moved to bb42986 while it ran, with byte-identical netlists).
 Routed figures are signoff's, on extracted parasitics, unless the row names
 the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +4.0 ps | [fourth release 1.1 build](runs/release_1_1_fourth_build.rst) |
-| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +25.6 / +4.9 ps | as above |
+| Clock | 1.06 GHz (0.943 ns) at SS, 5% OCV, 30 ps setup uncertainty | lane +1.8 ps; top +1.3 ps | [fifth build](runs/fifth_build.rst) |
+| Hold | met at SS and FF, 8 ps uncertainty | lane +29.2 / +6.6 ps (SS / FF); top +25.3 / +4.2 ps | as above |
 | Throughput | at least 3.9 triangles a cycle, 16-bit sustained draw | 4.00 | testbench run `workload`, in both sign-off runs and in CI |
-| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, fourth release 1.1 build, and in CI |
-| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | fourth release 1.1 build |
-| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,825 cells after routing | fourth release 1.1 build, with the correction in the implementation plan, section "Cell counts" |
-| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | fourth release 1.1 build |
-| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | fourth release 1.1 build |
-| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 404.3 to 455.9 / 246.0 to 285.0 ps (SS / FF), skew 51.6 / 39.0 ps, tap spread 3.3 / 4.3 ps | fourth release 1.1 build, `scripts/clock_check.tcl` |
-| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 46.8 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
-| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 3 of 256 shapes off M6 and M7 away from a pin, one M5 jog of 0.19 um on the bar 2.2 um from the east branch buffer: **open**; double spacing on both | `scripts/htree_layers.tcl`, fourth release 1.1 build, [clock nets](runs/pce_top_clock_nets.png) |
-| SLVT share | at most 35% of cells | lane 0.23%; top 6.37% | `scripts/cell_shares.tcl`, fourth release 1.1 build |
-| Hold buffers | under 10% of cell area | lane 3.75%; top 4.54% | `scripts/cell_shares.tcl`, fourth release 1.1 build |
-| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | fourth release 1.1 build |
-| Flat timing | setup and hold met across both levels | `func` setup +4.0 / +194.2 ps, hold +25.6 / +4.9 ps (SS / FF); `shift` hold +27.6 / +4.9 ps | `scripts/flat_timing.tcl`, fourth release 1.1 build |
-| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +11.6, lane +5.7, flat +29.7 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, fourth release 1.1 build |
-| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | fourth release 1.1 build |
-| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, fourth release 1.1 build |
-| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, fourth release 1.1 build, and in CI |
-| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, fourth release 1.1 build, and in CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | fourth release 1.1 build, and CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); fourth release 1.1 build |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (29 checks each, no lock beside the clone) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, lock included, from a working copy at 34da15d on the build's databases); top drc on 173 of 864 windows | [fourth release 1.1 build](runs/release_1_1_fourth_build.rst) |
+| Latency to staging | at most 17 cycles | 17 worst (16 at peak rate, 15 to 16 with 1 in 20 survivors, 15 single; 17 in back-to-back short draws) | `tests/latency/run.sh` in `make own_checks`, fifth build, and in CI |
+| Lane size | about 21,000 cells (size check allows 63,000) | 20,687 synthesised (20,374 logic), 24,152 placed | fifth build |
+| Top size | 14,000 cells, corrected to 47,000 at RTL freeze (size check allows 94,000) | 50,446 synthesised (47,694 logic); 63,857 cells after routing | fifth build, with the correction in the implementation plan, section "Cell counts" |
+| Lane outline | die 8,830 to 8,840 um2 (goal), about 3:2 at 52% starting utilization | die 76.95 x 114.84 um (8,837 um2), core aspect 1.505 | fifth build |
+| Top outline | spine between two stacks of lanes, staging strip north | die 233.23 x 356.13 um (83,059 um2) | fifth build |
+| Clock tree | insertion at most 600 ps, skew 100 ps, tap spread 15 ps | flat over both levels: insertion 403.4 to 451.8 / 245.5 to 275.6 ps (SS / FF), skew 48.4 / 30.1 ps, tap spread 3.8 / 2.5 ps | fifth build, `scripts/clock_check.tcl` |
+| Clock slew | 60 ps at clock pins (signoff, TT); the SDC's 60 ps on every clock-tree pin at SS (own) | both levels pass both; worst clock pin 44.7 ps at TT (signoff), worst tree pin 52.6 ps at SS (own) | as above |
+| H-tree | trunk and H-tree on M7 and the reserved M6 tracks | 254 shapes, none off M6 and M7 away from a pin; the bar on one M6 track; double spacing on both | `scripts/htree_layers.tcl`, fifth build, [clock nets](runs/pce_top_clock_nets.png) |
+| SLVT share | at most 35% of cells | lane 0.23%; top 7.11% | `scripts/cell_shares.tcl`, fifth build |
+| Hold buffers | under 10% of cell area | lane 3.75%; top 4.56% | `scripts/cell_shares.tcl`, fifth build |
+| Static IR drop | 0.5% lane, 2.5% top, 3% in all | lane 0.452% VDD, 0.390% VSS; top 1.22% VDD, 1.10% VSS; sum 1.67 / 1.49% | fifth build |
+| Flat timing | setup and hold met across both levels | `func` setup +0.9 / +187.9 ps, hold +25.3 / +4.2 ps (SS / FF); `shift` hold +33.1 / +4.2 ps | `scripts/flat_timing.tcl`, fifth build |
+| Lane port budgets | spine 566 ps, results 753 ps, scan outputs 600 ps, lane the rest, in `func`; outputs hold 16 ps; outputs and inputs' hold carry the top clock's spread of 30 / 21 ps (the lane's SDC) | every share positive at both corners in both modes; results at SS in `func`: spine +44.2, lane +6.0, flat +61.7 ps (table in the integration notes, section "Port budgets of the lane") | `make port_budgets`, fifth build |
+| Power | no limit, macros planned at 2.5 and 6 mW (estimates) | lane 61.6 mW, top with four lanes 301.8 mW, at TT on the workload (estimates) | fifth build |
+| Scan | every chain shifts | lane 4 chains (6,010 bits); top 20 chains (97,837 bits) pass | `tests/scan/run.sh`, fifth build |
+| Reset | no control output unknown after reset | passes, 823 cycles | `tests/reset/run.sh` in `make own_checks`, fifth build, and in CI |
+| Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, fifth build, and in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | fifth build, and CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); fifth build |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (29 checks each, no lock beside the clone) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, lock included, from a working copy at bb42986 on the build's databases); top drc on 173 of 864 windows | [fifth build](runs/fifth_build.rst) |
 
 ## Closed and open
 
-Closed on the fourth release 1.1 build, a make from an empty `build/`:
-both levels' whole sign-off runs (SIGNOFF PASS, with the release bars),
-the function checks at both levels (design, bench, coverage, mutants),
-throughput, latency, reset, the outlines and sizes, cell shares, the clock
-tree across both levels (insertion, skew, tap spread, slew at every tree
-pin), scan shift, the floorplan, the abstract placed twice, the lane's
-port budgets, and flat setup and hold in both modes. Open: one M5 jog on
-the H-tree's bar, the crosstalk bound, and the other items below.
+Closed on the fifth build, a make from an empty `build/`: both levels'
+whole sign-off runs (SIGNOFF PASS, with the release bars), the function checks at
+both levels (design, bench, coverage, mutants), throughput, latency,
+reset, the lane's assertions, the outlines and sizes, cell shares, the
+clock tree across both levels (insertion, skew, tap spread, slew at every
+tree pin), the H-tree layers, scan shift, the floorplan, the abstract
+placed twice, the lane's port budgets, and flat setup and hold in both
+modes. Open: the crosstalk bound and the other items below.
 
 ## Estimates
 
@@ -159,7 +160,8 @@ run, 4.5 hours in the release 1.0 sign-off run with other runs beside it,
 about 5.2 hours in the first release 1.1 sign-off run, whose ECO stage
 routed the whole top again (70 minutes), 3 h 40 min in the third
 release 1.1 build and 3 h 31 min in the fourth, each with its ECO stage
-on the swap branch.
+on the swap branch, and 3 h 27 min in the fifth build, whose ECO stage
+found nothing to repair.
 Give `make` the same `NUM_CORES` as the build it continues: the stage
 stamps hold the thread count, so another count rebuilds from synthesis.
 
@@ -185,34 +187,18 @@ are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
 
-- **H-tree layers** (fourth release 1.1 build, 3 of 256 shapes). The
-  bar of the H-tree, `clknet_clk_delay_3`, runs on M6 between the two
-  branch buffers, which stand in one row since 8c4fcdc, but changes tracks
-  by one M5 jog of 0.19 um, 2.2 um from the east branch buffer, so
-  `scripts/htree_layers.tcl` fails and `make own_checks` with it. Cause:
-  the bar's driver stands at the top of the root stack, 7.7 um above the
-  bar, and the guide step gave the net's M7 drop the east branch's column,
-  the first of three columns with one pin each; the route ran along M6 to
-  the east, down, and stepped onto the bar's track. Three cures have
-  missed: the branch buffers' common row (8c4fcdc; 9 shapes to 6), the bar
-  in the strap gap below the root (a scratch trial, not taken: it moved
-  the latency match by a buffer), and the root stack clear of the bar
-  (34da15d; the two jogs at the root gone, this jog new). A fourth,
-  017407a, gives the drop the driver's column on a tie: on a build
-  continued at 017407a from global routing the bar runs on one M6 track,
-  `make htree_layers` passes and the make ends without error, but with top
-  setup +1.3 ps; it is not a release build (see the run record).
-- **Crosstalk bound** (`make clock_crosstalk`, fourth release 1.1 build):
-  setup -9.7 ps at SS on the `idx_ready` path, hold +5.6 / +1.4 ps at SS /
-  FF, tap spread 5.0 / 4.8 ps. It scales the clock nets' coupling by 0 and
-  2 where switching windows overlap. No signal-integrity tool is installed,
-  and the trunk and H-tree have double spacing but no shield.
-- **Thin top margins.** The release build's top setup is +4.0 ps and its
-  FF hold +4.9 ps (+12.4 and +8.4 in the third build). The global-route
-  repair stopped 14.1 ps short at `idx_ready` on this tree, where it had
-  ended 8.9 ps over on the third build's, and the ECO stage's swaps
-  closed it. Flavour swaps after that repair (87ea3fe) are in the flow but
-  not in a release build.
+- **Crosstalk bound** (`make clock_crosstalk`, fifth build):
+  setup -12.0 ps at SS on a spine path into lane 0's dispatch register
+  (`tri_untested[0]`), hold +5.5 / +0.7 ps at SS / FF, tap spread 4.6 /
+  2.7 ps. It scales the clock nets' coupling by 0 and 2 where
+  switching windows overlap. No signal-integrity tool is installed, and the
+  trunk and H-tree have double spacing but no shield.
+- **Thin top margins.** The top's setup is +1.3 ps at SS and its FF hold
+  +4.2 ps (+4.0 and +4.9 in the fourth release 1.1 build). The
+  global-route repair ends on the `idx_ready` path, and its end moved by
+  23 ps with a 2.4 um change to the root stack; the flavour swaps after it
+  (87ea3fe) took the stage from -14.4 to -6.7 ps, and detailed routing
+  gained the rest.
 - **ECO reroute branch.** It ran at the top in the first release 1.1
   sign-off run (0 DRC violations after 58 min of detailed route), and in a
   scratch trial on the release 1.0 layout with a raised hold uncertainty,

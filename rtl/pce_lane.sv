@@ -386,9 +386,11 @@ module pce_lane #(
   // The spine returns a result credit only for a result it has taken, so
   // the count never rises above RESULT_CREDITS. The check is armed by the
   // triangle queue's flag, which sees the same reset.
-  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
     assert (!u_tri_queue.reset_seen || !(in_res_credit && !queue_pop && result_credits == CREDIT_BITS'(RESULT_CREDITS)))
       else $error("pce_lane: result credit returned beyond %0d", RESULT_CREDITS);
   end
+`endif
 
 endmodule

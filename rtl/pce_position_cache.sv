@@ -146,17 +146,22 @@ module pce_position_cache (
   // defined result, so a read never meets a write of its word. The check
   // is armed as in pce_tri_queue, once rst_n has been low for 8 edges in a
   // row.
+`ifndef SYNTHESIS
   int unsigned reset_edges = 0;
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
-    assert (rst_n) reset_edges <= 0;
-    else begin
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else begin
       reset_edges <= reset_edges + 1;
       if (reset_edges >= 7) begin
         reset_seen <= 1'b1;
       end
     end
+  end
+
+  always @(posedge clk) begin
     if (reset_seen) begin
       assert (!(((write_even && read_even[0]) || (write_odd && read_odd[0])) && write_addr == read_slot0[6:1]))
         else $error("pce_position_cache: read and write of word %0d at one edge, corner 0", write_addr);
@@ -166,5 +171,6 @@ module pce_position_cache (
         else $error("pce_position_cache: read and write of word %0d at one edge, corner 2", write_addr);
     end
   end
+`endif
 
 endmodule

@@ -92,20 +92,25 @@ module pce_tri_queue #(
   // drives the queue at random until its reset arrives, and its reset
   // registers can start low for a few edges, so the checks are armed once
   // rst_n has been low for 8 edges in a row (the shortest reset), and stay
-  // armed. The count and flag live in an assertion's actions, which
-  // synthesis drops with the assertions, so the netlist holds no register
-  // for them.
+  // armed. The count and flag are simulation state outside the assertions,
+  // so they see every edge whatever the assertion control, and synthesis
+  // reads none of them.
+`ifndef SYNTHESIS
   int unsigned reset_edges = 0;
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
-    assert (rst_n) reset_edges <= 0;
-    else begin
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else begin
       reset_edges <= reset_edges + 1;
       if (reset_edges >= 7) begin
         reset_seen <= 1'b1;
       end
     end
+  end
+
+  always @(posedge clk) begin
     if (reset_seen) begin
       assert (!(push && full))
         else $error("pce_tri_queue: push into a full queue");
@@ -113,5 +118,6 @@ module pce_tri_queue #(
         else $error("pce_tri_queue: pop from an empty queue");
     end
   end
+`endif
 
 endmodule

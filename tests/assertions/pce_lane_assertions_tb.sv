@@ -5,6 +5,7 @@ module pce_lane_assertions_tb;
   localparam int LANES = LAST_DEPTH - FIRST_DEPTH + 1;
 
   logic             clk;
+  logic [LANES-1:0] first_reset_done;
   logic [LANES-1:0] done;
   int               errors [LANES];
 
@@ -21,10 +22,22 @@ module pce_lane_assertions_tb;
     pce_lane_harness #(
       .DEPTH (depth)
     ) u_harness (
-      .clk    (clk),
-      .done   (done[depth-FIRST_DEPTH]),
-      .errors (errors[depth-FIRST_DEPTH])
+      .clk              (clk),
+      .first_reset_done (first_reset_done[depth-FIRST_DEPTH]),
+      .done             (done[depth-FIRST_DEPTH]),
+      .errors           (errors[depth-FIRST_DEPTH])
     );
+  end
+
+  // +assertions_after_reset holds every assertion off until each lane's
+  // first reset is over. Their actions do not run while they are off
+  // (IEEE 1800-2017, section 20.12), so the checks must be armed without them.
+  initial begin
+    if ($test$plusargs("assertions_after_reset")) begin
+      $assertoff;
+      wait (&first_reset_done);
+      $asserton;
+    end
   end
 
   initial begin

@@ -2,6 +2,7 @@ module pce_lane_harness #(
   parameter int DEPTH = 8
 ) (
   input  logic clk,
+  output logic first_reset_done,
   output logic done,
   output int   errors
 );
@@ -84,6 +85,7 @@ module pce_lane_harness #(
   longint results;
 
   initial begin
+    first_reset_done = 1'b0;
     done = 1'b0;
     errors = 0;
     cycle = 0;
@@ -465,6 +467,7 @@ module pce_lane_harness #(
       next_cycle();
     end
     reset_lane($urandom_range(20, 8), random_reset_edges == 0);
+    first_reset_done = 1'b1;
 
     if (violation != "") begin
       if (violate_depth == DEPTH) begin

@@ -96,6 +96,12 @@ for seed in 1 2; do
     "$out/lane/lane_sim" $random +verilator+seed+$seed +random_reset_edges=2
 done
 
+# assertions off until every lane's first reset is over
+for seed in 1 2; do
+  passing_run lane_after_reset_seed$seed "LANE PASS" \
+    "$out/lane/lane_sim" $random +verilator+seed+$seed +assertions_after_reset
+done
+
 # a guard armed by one low edge fails bench_reset on seeds 5 and 8
 for seed in 1 2 3 4 5 6 7 8; do
   passing_run bench_reset_seed$seed "BENCH PASS" \
@@ -112,23 +118,24 @@ violation_run() {
   depth=$2
   instance=$3
   message=$4
-  name=violate_${violation}_$depth
+  control=${5:-}
+  name=violate_${violation}_$depth${control:+_$control}
   log="$out/$name.log"
   run_start=$(now)
   status=0
   "$out/lane/lane_sim" $random +verilator+seed+1 +violate="$violation" +violate_depth="$depth" \
-    > "$log" 2>&1 || status=$?
+    ${control:++assertions_$control} > "$log" 2>&1 || status=$?
   errors=$(grep -c 'Assertion failed' "$log" || true)
   broken=$(grep -n -m 1 "^VIOLATION $violation depth $depth " "$log" | cut -d: -f1)
   caught=$(grep -n -m 1 'Assertion failed' "$log" | cut -d: -f1)
   found=$(grep -m 1 'Assertion failed' "$log" | sed 's/.*Assertion failed in //')
   expected="pce_lane_assertions_tb.g_depth[$depth].u_harness.$instance: $message"
-  if [ $status -eq 0 ]; then
-    reason="run passed"
-  elif [ -z "$broken" ]; then
+  if [ -z "$broken" ]; then
     reason="rule never broken"
   elif [ "$errors" -eq 0 ]; then
     reason="no assertion fired: $(grep -m 1 'FAIL\|%Error' "$log" || tail -n 1 "$log")"
+  elif [ $status -eq 0 ]; then
+    reason="run passed"
   elif [ "$caught" -lt "$broken" ]; then
     reason="assertion before the rule was broken: $found"
   elif [ "$errors" -ne 1 ] || [ "$found" != "$expected" ]; then
@@ -146,6 +153,13 @@ violation_run full 4 u_lane.u_tri_queue "pce_tri_queue: push into a full queue"
 violation_run full 16 u_lane.u_tri_queue "pce_tri_queue: push into a full queue"
 violation_run collision 8 u_lane.u_position_cache "pce_position_cache: read and write of word 5 at one edge, corner 0"
 violation_run pop 8 u_lane.u_tri_queue "pce_tri_queue: pop from an empty queue"
+
+# the same with assertions off through the first reset
+violation_run credit 8 u_lane "pce_lane: result credit returned beyond 12" after_reset
+violation_run full 4 u_lane.u_tri_queue "pce_tri_queue: push into a full queue" after_reset
+violation_run full 16 u_lane.u_tri_queue "pce_tri_queue: push into a full queue" after_reset
+violation_run collision 8 u_lane.u_position_cache "pce_position_cache: read and write of word 5 at one edge, corner 0" after_reset
+violation_run pop 8 u_lane.u_tri_queue "pce_tri_queue: pop from an empty queue" after_reset
 
 if [ -n "$failed" ]; then
   fail "$(echo $failed)"

@@ -19,8 +19,8 @@ traffic=${RESET_CASE:-tests/cases/random}
 # elaborated by Yosys first and simulated as a netlist of word-level
 # operators. Only proc runs, so no register and no unknown value is
 # optimized away. Clock gates and macros stay black boxes here and are
-# simulated from the project's models. Assertions are left out, since
-# Yosys drops the action that arms them, and run in the Verilator benches.
+# simulated from the project's models. Assertions are left out here, as
+# in synthesis, and run in the Verilator benches.
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 for lib in $kit/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $kit/fakeregfile_64x64.lib $kit/fakeram7_64x256.lib; do
   [ -s "$lib" ] || fail "no $lib"

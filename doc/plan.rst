@@ -688,4 +688,7 @@ daf1217, took in both. The lane's assertions were restored while it ran,
 with the same netlists at both levels. Signoff gives SIGNOFF PASS at both
 levels on it, with and without the release bars, and every own check
 passes, ``make htree_layers`` included. The top's setup margin is +1.3 ps
-at SS.
+at SS. At eaeac25 the counts that arm the lane's assertions
+became simulation code outside them, again with the same netlists, and
+``make signoff`` on the fifth build's databases gave SIGNOFF PASS at both
+levels once more (runs/assertion_arming.rst).

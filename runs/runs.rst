@@ -32,7 +32,7 @@ at SS and FF.
      - 0 (flow); drc PASS on 173 of 864 windows
      - 9,664 (cells after routing)
      - 233.23 x 356.13
-     - `Fifth build, from an empty build <fifth_build.rst>`_
+     - `Fifth build, from an empty build <fifth_build.rst>`_; signed off again at eaeac25 (`Assertion arming and sign-off at eaeac25 <assertion_arming.rst>`_)
    * - ``pce_lane``
      - daf1217 from an empty build, moved to bb42986 (same netlists)
      - routed, GDS, views, whole sign-off run: PASS, also with the release bars; equal to the fourth release 1.1 build's lane
@@ -43,7 +43,7 @@ at SS and FF.
      - 0
      - 3,682 (cells after routing)
      - 76.95 x 114.84
-     - `Fifth build, from an empty build <fifth_build.rst>`_
+     - `Fifth build, from an empty build <fifth_build.rst>`_; signed off again at eaeac25 (`Assertion arming and sign-off at eaeac25 <assertion_arming.rst>`_)
    * - ``pce_top``
      - 87ea3fe from an empty build
      - global route with 589 flavour swaps (figures from its stage report, global-route parasitics, propagated clocks); detailed route killed by the kernel for memory

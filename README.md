@@ -12,14 +12,16 @@ placements of the hardened lane `pce_lane`.
 
 The design as it stands was built by one `make -j 2 signoff NUM_CORES=8`
 from an empty `build/`, started at daf1217 and moved to bb42986 while it
-ran (3 h 27 min). The make ended without error: SIGNOFF PASS at both
-levels and every own check passing, the H-tree layers included, and
-`signoff run --release` on its databases at bb42986, lock included, gave
-SIGNOFF PASS at both levels (see [runs/fifth_build.rst](runs/fifth_build.rst)). The
-commits after daf1217 change no netlist: the lane's restored assertions
-keep their arming flag in the assertions' actions, which synthesis drops,
-and both levels' synthesised netlists are byte-identical to daf1217's. The
-crosstalk bound stays open (see Open items) and is not a gate.
+ran (3 h 27 min), with SIGNOFF PASS at both levels and every own check
+passing (see [runs/fifth_build.rst](runs/fifth_build.rst)). The commits
+after daf1217 change no netlist. The lane's assertions, and the reset
+counts that arm them, are simulation code that synthesis does not read,
+and both levels' synthesised netlists are byte-identical to daf1217's. At
+eaeac25 `make -j 2 signoff NUM_CORES=8` ran again on the fifth build's
+databases, redoing only synthesis, to the same netlists: SIGNOFF PASS at
+both levels, lock included, and every own check passing (see
+[runs/assertion_arming.rst](runs/assertion_arming.rst)). The crosstalk
+bound stays open (see Open items) and is not a gate.
 
 Release 1.1 is marked at 34da15d. Its fourth build gave SIGNOFF PASS at
 both levels, also with the release bars, but failed the H-tree layers on
@@ -77,12 +79,12 @@ the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 | Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, fifth build, and in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | fifth build, and CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); fifth build |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (29 checks each, no lock beside the clone) in `make signoff`, and with the release bars (`signoff run --release`, 30 checks each, lock included, from a working copy at bb42986 on the build's databases); top drc on 173 of 864 windows | [fifth build](runs/fifth_build.rst) |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (30 checks each, lock included) in `make signoff` at eaeac25 on the fifth build's databases; top drc on 173 of 864 windows | [assertion arming](runs/assertion_arming.rst), [fifth build](runs/fifth_build.rst) |
 
 ## Closed and open
 
-Closed on the fifth build, a make from an empty `build/`: both levels'
-whole sign-off runs (SIGNOFF PASS, with the release bars), the function checks at
+Closed on the fifth build, a make from an empty `build/`, signed off
+again at eaeac25: both levels' whole sign-off runs (SIGNOFF PASS), the function checks at
 both levels (design, bench, coverage, mutants), throughput, latency,
 reset, the lane's assertions, the outlines and sizes, cell shares, the
 clock tree across both levels (insertion, skew, tap spread, slew at every
@@ -211,6 +213,9 @@ are in [runs/mutants.rst](runs/mutants.rst).
 - The lane's drc check reads 36 of its 96 windows and the top's 173 of 864;
   that the register-file bars are clean everywhere rests on the top's drc
   and on one deck run.
+- The lane assertion harness proves a full queue by reading the queue's
+  count, checks no keep or cull result, and forces the one pop from an
+  empty queue, which the lane's ports cannot cause.
 - Surviving mutants argued unobservable, not caught: top 5 and 22, lane 20
   and 106 (runs/mutants.rst).
 - The top's Liberty views carry no supply pins, and its abstract declares no

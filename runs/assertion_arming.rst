@@ -65,6 +65,13 @@ The working copy stood beside the specification's lock, so ``lock`` ran
 and passed in both runs. The drc deck read 173 of the top's 864 windows
 and 36 of the lane's 96.
 
+``signoff run --release`` then ran on the same databases at a5cd98d,
+which changes only records, both levels side by side (lane 4 threads, top
+8), 02:51 to 03:20::
+
+    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS pce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Every figure equals the fifth build's: lane setup +1.8 ps, hold +29.2 /
 +6.6 ps, IR drop 0.452%, 61.6 mW; top setup +1.3 ps, hold +25.3 /
 +4.2 ps, IR drop 1.22%, 301.8 mW. The mutant

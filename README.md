@@ -19,7 +19,8 @@ counts that arm them, are simulation code that synthesis does not read,
 and both levels' synthesised netlists are byte-identical to daf1217's. At
 eaeac25 `make -j 2 signoff NUM_CORES=8` ran again on the fifth build's
 databases, redoing only synthesis, to the same netlists: SIGNOFF PASS at
-both levels, lock included, and every own check passing (see
+both levels, lock included, and every own check passing, and
+`signoff run --release` at a5cd98d gave SIGNOFF PASS at both levels (see
 [runs/assertion_arming.rst](runs/assertion_arming.rst)). The crosstalk
 bound stays open (see Open items) and is not a gate.
 
@@ -79,7 +80,7 @@ the project's own scripts. The run table is [runs/runs.rst](runs/runs.rst).
 | Floorplan | the lane's outline, pins, macros and bands | 15,909 checks, 0 failed | `scripts/check_floorplan.tcl` in `make own_checks`, fifth build, and in CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | fifth build, and CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; lane 29 of 30 and 19 of 20; survivors argued unobservable, not caught | [mutants](runs/mutants.rst); fifth build |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (30 checks each, lock included) in `make signoff` at eaeac25 on the fifth build's databases; top drc on 173 of 864 windows | [assertion arming](runs/assertion_arming.rst), [fifth build](runs/fifth_build.rst) |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS and top PASS (30 checks each, lock included) in `make signoff` at eaeac25 on the fifth build's databases, and with the release bars at a5cd98d; top drc on 173 of 864 windows | [assertion arming](runs/assertion_arming.rst), [fifth build](runs/fifth_build.rst) |
 
 ## Closed and open
 

@@ -186,8 +186,9 @@ clean clone with an empty HOME, `.ci/run` took 14 minutes at commit
 bd9f379 beside the top's detailed route, 22 minutes at e84cace at low
 priority beside both levels' sign-off runs, 10.7 minutes alone at
 852f1b5, 14.9 minutes at 8cc8d40 beside a detailed route of the top,
-16.5 minutes at de59042 beside a top sign-off run, and 12.0 minutes at
-b52b0a3 alone, with the assertion test. The mutant draws and their survivors
+16.5 minutes at de59042 beside a top sign-off run, 12.0 minutes at
+b52b0a3 alone, with the assertion test, and 14.6 minutes at b6264db
+alone. The mutant draws and their survivors
 are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Open items
